@@ -217,6 +217,30 @@ becomes ``FREE`` (the retention sweep).
 A skip is counted when the sweep frees a complete buffer that was never
 claimed, valid or not.
 
+Retention sweep in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the sweep follows every command, each complete buffer is held or
+newest between commands. A command can therefore leave only one buffer
+unkept, the one whose holder it removes:
+
+* the reader's buffer, on ``OPEN``, reader ``CLOSE`` and ``LOSS``;
+* the display's buffer, on ``CLAIM`` and display ``CLOSE``;
+* the previous newest buffer, on an ``END`` that finds the writer holding a
+  buffer.
+
+The RTL frees that buffer unless one of its other two keepers (among the
+reader, the display and the newest mark) still has it, and it reads them
+from the registered table rather than from the command's outcome. An
+``OPEN`` or ``CLAIM`` that takes the newest buffer again needs no special
+case, because the newest buffer is kept. The model's manager frees buffers
+by the same rule. The result is the same table and the same pulses, in the
+same cycle, as a sweep of every buffer against the new holders, and the
+sweep stays off the longest memory-clock paths of the command logic. We
+proved the two forms equal with a SAT induction in Yosys, and the unit
+testbench's reference model still sweeps every buffer. The proof and the
+timing figures are in ``runs/ooc-mem-system/README.md``.
+
 When commands meet
 ~~~~~~~~~~~~~~~~~~
 

@@ -61,7 +61,35 @@ module frame_buffers #(
     logic       repeat_now, skip_now, drop_now;
     logic       free_found;
     logic [1:0] free_index;
-    logic       kept;
+
+    // RETENTION
+    // Every complete buffer is held or newest after each command, so the only
+    // buffer that a command can leave unkept is one whose holder it removes,
+    // and only if no other holder keeps it. The holders are read from the
+    // registered table rather than from the command's outcome, which keeps
+    // the sweep off the command path. An OPEN or CLAIM that takes the newest
+    // buffer again needs no check, because the newest buffer is kept anyway.
+    logic [2:0] keepers [BUFFERS];  // newest, display, reader
+    logic [2:0] dropped;            // the holder this command removes
+
+    always_comb begin
+        for (int i = 0; i < BUFFERS; i++)
+            keepers[i] = {newest_has && newest_index == 2'(i),
+                          display_has && display_index == 2'(i),
+                          reader_has && reader_index == 2'(i)};
+
+        dropped = 3'b000;
+        if (cmd_valid)
+            case (cmd_op)
+                OP_TAKE:    if (cmd_agent == AGENT_READER) dropped = 3'b001;
+                            else if (cmd_agent == AGENT_DISPLAY && DISPLAY != 0) dropped = 3'b010;
+                OP_RELEASE: if (cmd_agent == AGENT_READER) dropped = 3'b001;
+                            else if (cmd_agent == AGENT_DISPLAY && DISPLAY != 0) dropped = 3'b010;
+                            else if (cmd_agent == AGENT_WRITER && writer_has) dropped = 3'b100;
+                OP_LOSS:    dropped = 3'b001;
+                default: ;
+            endcase
+    end
 
     always_comb begin
         for (int i = 0; i < BUFFERS; i++) begin
@@ -236,13 +264,10 @@ module frame_buffers #(
 
         // RETENTION SWEEP
         for (int i = 0; i < BUFFERS; i++) begin
-            kept = (next_reader_has && next_reader_index == 2'(i))
-                || (next_display_has && next_display_index == 2'(i))
-                || (next_newest_has && next_newest_index == 2'(i));
-            if (next_state[i] == COMPLETE && !kept) begin
+            if (dropped != 3'b000 && keepers[i] == dropped) begin
                 next_state[i] = FREE;
                 next_valid[i] = 1'b0;
-                if (DISPLAY != 0 && !next_seen[i]) skip_now = 1'b1;
+                if (DISPLAY != 0 && !buffer_seen[i]) skip_now = 1'b1;
             end
         end
     end

@@ -55,7 +55,7 @@ PY
 plant open_matches_old "if (newest_has && buffer_frame[newest_index] == cmd_frame" \
     "if ((buffer_state[0] == COMPLETE && buffer_frame[0] == cmd_frame && buffer_valid[0]) || newest_has && buffer_frame[newest_index] == cmd_frame" || status=1
 plant open_ignores_valid "&& buffer_valid[newest_index]) begin" ") begin" || status=1
-plant newest_not_kept "|| (next_newest_has && next_newest_index == 2'(i));" ";" || status=1
+plant newest_not_kept "keepers[i] = {newest_has && newest_index == 2'(i)," "keepers[i] = {1'b0," || status=1
 plant stale_display_close "if (DISPLAY != 0 && display_has) begin" "if (DISPLAY != 0) begin" || status=1
 plant loss_keeps_reader "next_writer_has = 1'b0;
                     next_reader_has = 1'b0;" "next_writer_has = 1'b0;" || status=1

@@ -95,3 +95,57 @@ The retention sweep of `frame_buffers` runs in the same clock as the command tha
 - The I/O registers were placed in the fabric, and the forwarded SDRAM clock and the DQ output enables were left out, so the I/O cell paths are not timed here.
 - Hold timing is not reported by these runs.
 - The crossing check (`scripts/check_crossings.py` with the three clock periods) passes on the "after" report of seed 1 and fails on the "before" one, because of the gated `mem_ready` synchronizer. It was not run on the other seeds.
+
+## Retention sweep of the buffer manager
+
+The sweep of `frame_buffers` compared every buffer with the holders that the command had just produced. The command decode, the frame compare of `OPEN`, the claim and the holder updates therefore ran on into the sweep, and from there into the buffer states, the valid flags and `skip_now`. On the committed tree the worst memory-clock path of the whole unit on seed 1 was one of these:
+
+```
+Info:   clk-to-q  0.40  0.40 Source mask_buffers.next_newest_index_TRELLIS_FF_DI_1_Q_LUT4_Z_B_LUT4_D_Z_TRELLIS_FF_Q.Q
+Info:      logic  0.18  1.48 Source mask_buffers.next_state_LUT4_Z_2_B_LUT4_Z.F
+Info:      logic  0.19  3.88 Source mask_buffers.next_reader_index_TRELLIS_FF_DI_Q_L6MUX21_Z_1_D1_PFUMX_Z_ALUT_LUT4_Z.OFX
+Info:      logic  0.18  5.59 Source mask_buffers.skip_now_L6MUX21_Z_D1_PFUMX_Z_ALUT_LUT4_Z.OFX
+Info:      setup  0.00  5.79 Source mask_buffers.skip_now_TRELLIS_FF_DI.M
+Info: 2.29 ns logic, 3.50 ns routing
+```
+
+Because the table is swept after every command, each complete buffer is held or newest between commands, and a command can only leave unkept the buffer whose holder it removes: the reader's on `OPEN`, reader `CLOSE` and `LOSS`, the display's on `CLAIM` and display `CLOSE`, and the previous newest on `END`. The sweep now frees only that buffer, unless one of its other two keepers still has it, and it reads them from the registers instead of from the command's outcome. This is also how the Murphi model's manager frees buffers. Nothing moves by a clock. The table, the answers and the pulses are the same in every cycle, so `mem_system` and the specification are unchanged. We did not keep the copy of the section above, which swept the registered table only in clocks without a command, because a `BEGIN` in the clock after a `CLOSE` would miss the freed buffer and the skip pulse would come a clock late.
+
+### Runs
+
+The commands are those above, with `--sdf` added. All runs were made on commit a547c05 with uncommitted changes in the working tree, in `rtl/mem` (`frame_buffers.sv` of this change, and work in progress on `mem_system.sv`, `row_writer.sv`, `luma_channel.sv` and `mask_channel.sv`) and in `flow/synth.tcl`. "Before" is the same tree with the committed `frame_buffers.sv`. We repeated both on a clean export of a547c05.
+
+nextpnr reports only the worst path of each clock, and on the working tree that path is never in a manager. We therefore timed the routed SDF that nextpnr writes, with its maximum cell and net delays and the same setup figures, and took the worst memory-clock path that starts or ends at a register of `frame_buffers.sv` (from the `src` attribute of the register). Over all paths, this analysis gives the same memory-clock figure as nextpnr's report on each of the twelve runs.
+
+| Tree | Seed | Unit mem_clk before (MHz) | Unit mem_clk after (MHz) | Managers before (MHz) | Managers after (MHz) |
+|---|---|---|---|---|---|
+| working | 1 | 158.20 | 161.68 | 162.65 | 191.46 |
+| working | 2 | 158.76 | 160.21 | 160.85 | 188.36 |
+| working | 3 | 161.21 | 154.42 | 167.76 | 190.69 |
+| a547c05 | 1 | 172.74 | 177.02 | 172.74 | 192.94 |
+| a547c05 | 2 | 160.26 | 174.34 | 170.21 | 193.31 |
+| a547c05 | 3 | 167.31 | 175.50 | 177.90 | 182.45 |
+
+With the change, every manager path meets 177 MHz with at least 0.17 ns of slack, and 0.34 ns on the working tree. The core clock (179.6 to 181.8 MHz) and the display clock (179.4 to 180.2 MHz) still pass on the working tree. In synthesis of the working tree the unit has 74 fewer LUT4, 36 fewer PFUMX and 34 fewer L6MUX21, and the same flip-flops. The worst manager path is now the free search of `BEGIN` into the clock enables of the buffer registers, for example on seed 2 of the working tree:
+
+```
+ 0.395  luma_buffers.writer_index_TRELLIS_FF_Q.Q
+ 1.686  luma_buffers.drop_now_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_DI_Q_LUT4_Z.F
+ 3.224  luma_buffers.drop_now_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_D.F
+ 4.590  luma_buffers.drop_now_LUT4_Z_D_LUT4_Z_D_LUT4_C.F
+ 5.309  luma_buffers.drop_now_LUT4_Z_D_LUT4_Z_D_LUT4_C_Z_TRELLIS_FF_CE_3.CE
+```
+
+### Checks
+
+- A SAT induction in Yosys (`sat -tempinduct -prove-asserts`, after `async2sync`) on a miter of the committed and the new `frame_buffers` proves, for `DISPLAY` 0 and 1, that both give the same outputs and the same registers in every cycle. The assertions also hold the table's invariants (every held or newest buffer is complete, every complete buffer is held or newest, the writer's buffer is writing), which makes the proof close at induction length 1. Two faults planted in the new RTL each gave a counterexample.
+- `tests/unit/frame_buffers/run.sh`: 8 passed under Verilator and under Icarus, and all six planted faults were caught. The fault "the newest buffer is not kept" follows its rewritten line and now clears the newest bit of the keepers.
+- `tests/unit/mem/run.sh`: 6 passed (2 skips and 1 writer drop seen in the core, no underflow).
+- `make model`: 7 passed. The model needed no change, and the states of the two no-error runs are as before (4,507,664 and 22,831).
+- Top-level `steady_state`, `display_drift`, `mem_reset_mid_burst`, `clock_stop` and `frame_slip`: 5 passed, 65 to 158 s each.
+
+### Not checked
+
+- The unit still misses 177 MHz on the working tree (154.4 to 161.7 MHz) on the write FIFO level into the row writer's level register (`rtl/lib/async_fifo.sv:168`, `rtl/mem/row_writer.sv:107`), outside this change. On a547c05 it reaches 174.3 to 177.0 MHz, which nextpnr reports as a failure on all three seeds (seed 1 by less than a picosecond), limited by a write FIFO's DP16KD into its output register (4.26 ns clock-to-out).
+- The SAT proof and the SDF timing were run once. Neither is part of a suite.
+- Hold, the full image and the crossing check were not run.
