@@ -115,12 +115,14 @@ which is a loss.
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - bit 0 loss, bit 1 relock, bit 2 display underflow, bit 3 writer drop
+     - bit 0 loss, bit 1 relock, bit 2 display underflow, bit 3 writer drop,
+       bit 4 pixel path fault (any ``PATH_FAULTS`` event)
    * - 0x05
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - same bits; ``irq_n`` is low while any enabled status bit is set
+     - same bits; ``irq_n`` is low, one core clock later, while any enabled
+       status bit is set
    * - 0x06
      - ``WIDTH``
      - RW, relock
@@ -265,9 +267,23 @@ which is a loss.
      - RO, counter
      - 0
      - frames not stored because no buffer was free
+   * - 0x3F
+     - ``PATH_FAULTS``
+     - RW1C
+     - 0
+     - bit 0 a row pair overran its time, bit 1 a mask pair was dropped
+       for want of room in the mask write stream, bit 2 a pixel found the
+       divergence signs of its block row missing, bit 3 a row pair started
+       before its prior-mask rows were in the warp cache
 
 Counters saturate at 0xFFFF and clear on ``CLEAR_COUNTERS`` and on a core
-reset. An access to an unlisted address reads 0 and writes nothing.
+reset. ``PATH_FAULTS`` bits are sticky and clear on a write of 1, on
+``CLEAR_COUNTERS`` and on a core reset. Every fault sets its bit and
+``IRQ_STATUS`` bit 4 in the next core clock, whether or not the bit was
+already set. None of them is expected at full width with the input timing
+of the specification, so a set bit shows input timing outside it, or a frame
+narrower than the pixel path can keep up with. An access to an unlisted
+address reads 0 and writes nothing.
 
 Concurrent accesses
 ~~~~~~~~~~~~~~~~~~~
@@ -278,6 +294,8 @@ Concurrent accesses
   takes the shadow at the frame start.
 * ``CLEAR_COUNTERS`` and a counter increment in the same cycle. The counter
   reads 0 afterwards (the increment is lost).
+* ``CLEAR_COUNTERS`` or a write of 1 to a ``PATH_FAULTS`` bit in the cycle
+  of its fault. The bit reads 1 afterwards.
 * A read of ``IRQ_STATUS`` and a new event in the same cycle. The read
   returns the old value and the new bit is set afterwards. A write of 1 to a
   bit in the cycle its event recurs leaves the bit set.

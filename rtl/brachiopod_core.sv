@@ -181,6 +181,7 @@ module brachiopod_core #(
     logic        count_frame_in, count_mask_written, count_damaged, count_bad_line;
     logic [15:0] mask_latency;
     logic        mask_latency_pulse;
+    logic        path_overrun, path_overflow, path_sign_late, path_cache_late;
 
     spi_regs registers (
         .clk                 (core_clk),
@@ -200,6 +201,7 @@ module brachiopod_core #(
         .relock_event        (relock_pulse),
         .underflow_event     (disp_underflow_core),
         .writer_drop_event   (mem_writer_drop),
+        .path_fault_events   ({path_cache_late, path_sign_late, path_overflow, path_overrun}),
         .bad_line_event      (count_bad_line),
         .damaged_frame_event (count_damaged),
         .disp_repeat_event   (disp_repeat_core),
@@ -411,7 +413,6 @@ module brachiopod_core #(
     // PIXEL PATH
     // A loss leaves rows owed by the memory unanswered, so the path is reset
     // with it rather than waiting for them.
-    logic path_overrun, path_overflow, path_sign_late, path_cache_late;
     // set from configuration until the first edge
     /* verilator lint_off PROCASSINIT */
     logic path_reset = 1'b1;
@@ -724,7 +725,7 @@ module brachiopod_core #(
                       bwd_negate, ssd_threshold, ssd_shift, div_threshold, blend_weight,
                       edge_threshold, model_spare0, model_spare1, guide_shape, vote_shape,
                       count_frame_in, count_mask_written, disp_flush,
-                      path_overrun, path_overflow, path_sign_late, path_cache_late, cur_valid, cur_pixels,
+                      cur_valid, cur_pixels,
                       cur_line_start, rec_valid, rec_block_row, rec_block_col, rec_fx, rec_fy,
                       rec_bx, rec_by, prev_present, mask_valid, path_mask_ready,
                       path_prev_req_ready, path_prev_valid, path_prev_data, path_prev_last,

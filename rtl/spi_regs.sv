@@ -29,6 +29,7 @@ module spi_regs #(
     input  logic        relock_event,
     input  logic        underflow_event,
     input  logic        writer_drop_event,
+    input  logic [3:0]  path_fault_events,  // cache late, sign late, pair dropped, pair overrun
     input  logic        bad_line_event,
     input  logic        damaged_frame_event,
     input  logic        disp_repeat_event,
@@ -87,6 +88,7 @@ module spi_regs #(
     localparam logic [6:0] ADDR_MASK_LATENCY     = 7'h3C;
     localparam logic [6:0] ADDR_MASK_LATENCY_MAX = 7'h3D;
     localparam logic [6:0] ADDR_WRITER_DROPS     = 7'h3E;
+    localparam logic [6:0] ADDR_PATH_FAULTS      = 7'h3F;
 
     localparam logic [15:0] ID_VALUE = 16'hB7C5;
     localparam int          COUNTERS = 9;
@@ -263,7 +265,7 @@ module spi_regs #(
     logic [2:0]  mem_read_latency_reg;
     logic [15:0] line_time_reg, mask_timeout_reg;
     logic [15:0] display_reg [8];
-    logic [3:0]  irq_enable;
+    logic [4:0]  irq_enable;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -288,7 +290,7 @@ module spi_regs #(
                 ADDR_MEM_READ_LATENCY: mem_read_latency_reg <= write_data[2:0];
                 ADDR_LINE_TIME:        line_time_reg        <= write_data;
                 ADDR_MASK_TIMEOUT:     mask_timeout_reg     <= write_data;
-                ADDR_IRQ_ENABLE:       irq_enable           <= write_data[3:0];
+                ADDR_IRQ_ENABLE:       irq_enable           <= write_data[4:0];
                 7'h20, 7'h21, 7'h22, 7'h23, 7'h24, 7'h25, 7'h26, 7'h27:
                     display_reg[write_addr[2:0]] <= write_data;
                 default: ;
@@ -338,12 +340,12 @@ module spi_regs #(
     assign clear_now = write_command && write_data[2];
 
     // INTERRUPTS
-    logic [3:0] irq_status;
-    logic [3:0] irq_events;
-    logic [3:0] irq_clear;
+    logic [4:0] irq_status;
+    logic [4:0] irq_events;
+    logic [4:0] irq_clear;
 
-    assign irq_events = {writer_drop_event, underflow_event, relock_event, loss_event};
-    assign irq_clear  = (write_strobe && write_addr == ADDR_IRQ_STATUS) ? write_data[3:0] : 4'b0;
+    assign irq_events = {|path_fault_events, writer_drop_event, underflow_event, relock_event, loss_event};
+    assign irq_clear  = (write_strobe && write_addr == ADDR_IRQ_STATUS) ? write_data[4:0] : 5'b0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -354,6 +356,20 @@ module spi_regs #(
             irq_n      <= !(|(irq_status & irq_enable));
         end
     end
+
+    // PATH FAULTS
+    // A fault in the cycle of a clear leaves its bit set.
+    logic [3:0] path_faults;
+    logic [3:0] path_clear;
+
+    assign path_clear = clear_now ? 4'hF :
+                        (write_strobe && write_addr == ADDR_PATH_FAULTS) ? write_data[3:0] : 4'b0;
+
+    always_ff @(posedge clk)
+        if (rst)
+            path_faults <= '0;
+        else
+            path_faults <= (path_faults & ~path_clear) | path_fault_events;
 
     // COUNTERS
     logic [15:0]         counter [COUNTERS];
@@ -403,8 +419,8 @@ module spi_regs #(
             ADDR_STATUS:           read_value = {9'b0, apply_pending, loss_hold, disp_refined,
                                                  mem_ready, frame_seen, link_aligned, rx_pll_locked};
             ADDR_CONTROL:          read_value = {14'b0, control_shadow};
-            ADDR_IRQ_STATUS:       read_value = {12'b0, irq_status};
-            ADDR_IRQ_ENABLE:       read_value = {12'b0, irq_enable};
+            ADDR_IRQ_STATUS:       read_value = {11'b0, irq_status};
+            ADDR_IRQ_ENABLE:       read_value = {11'b0, irq_enable};
             ADDR_WIDTH:            read_value = {5'b0, width_reg};
             ADDR_HEIGHT:           read_value = {5'b0, height_reg};
             ADDR_LINE_TIME:        read_value = line_time_reg;
@@ -417,6 +433,7 @@ module spi_regs #(
             ADDR_MASK_LATENCY:     read_value = latency_last;
             ADDR_MASK_LATENCY_MAX: read_value = latency_max;
             ADDR_WRITER_DROPS:     read_value = counter[8];
+            ADDR_PATH_FAULTS:      read_value = {12'b0, path_faults};
             default: ;
         endcase
     end

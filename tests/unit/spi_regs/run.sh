@@ -5,7 +5,7 @@ root=$(cd "$here/../../.." && pwd)
 build=${BUILD:-$root/build}/unit/spi_regs
 mkdir -p "$build"
 
-faults="reset_values read_write cut_short apply write_frame saturate clear_increment irq_read irq_clear relock mid_frame reset_mid miso_idle"
+faults="reset_values read_write cut_short apply write_frame saturate clear_increment irq_read irq_clear relock mid_frame reset_mid miso_idle path_write path_clear path_read path_again path_reset"
 passed=0
 failed=0
 

@@ -30,6 +30,7 @@ module tb_spi_regs;
     logic        frame_start = 1'b0, loss_hold = 1'b0;
     logic [4:0]  status_in = '0;
     logic        loss_event = 0, relock_event = 0, underflow_event = 0, writer_drop_event = 0;
+    logic [3:0]  path_fault_events = '0;    // cache late, sign late, pair dropped, pair overrun
     logic        bad_line_event = 0, damaged_frame_event = 0, disp_repeat_event = 0, disp_skip_event = 0;
     logic        mask_done = 0;
     logic [15:0] mask_latency = '0;
@@ -62,7 +63,8 @@ module tb_spi_regs;
         .rx_pll_locked (status_in[0]), .link_aligned (status_in[1]), .frame_seen (status_in[2]),
         .mem_ready (status_in[3]), .disp_refined (status_in[4]),
         .loss_event (loss_event), .relock_event (relock_event), .underflow_event (underflow_event),
-        .writer_drop_event (writer_drop_event), .bad_line_event (bad_line_event),
+        .writer_drop_event (writer_drop_event), .path_fault_events (path_fault_events),
+        .bad_line_event (bad_line_event),
         .damaged_frame_event (damaged_frame_event), .disp_repeat_event (disp_repeat_event),
         .disp_skip_event (disp_skip_event), .mask_done (mask_done), .mask_latency (mask_latency),
         .lane_status0 (lane_status[0]), .lane_status1 (lane_status[1]),
@@ -139,7 +141,7 @@ module tb_spi_regs;
         end
         model[7'h00] = 16'hB7C5;
         model[7'h02] = 16'h0002; writable[7'h02] = 16'h0003;
-        writable[7'h05] = 16'h000F;
+        writable[7'h05] = 16'h001F;
         model[7'h06] = 16'd1920; writable[7'h06] = 16'h07FF;
         model[7'h07] = 16'd1080; writable[7'h07] = 16'h07FF;
         model[7'h08] = 16'd1334; writable[7'h08] = 16'hFFFF;
@@ -232,7 +234,7 @@ module tb_spi_regs;
         logic [15:0] sent;
         for (int round = 0; round < 2; round++) begin
             for (int a = 0; a < 128; a++) begin
-                if (a == 7'h03 || a == 7'h04) continue;   // commands and RW1C have their own tests
+                if (a == 7'h03 || a == 7'h04 || a == 7'h3F) continue;   // commands and RW1C have their own tests
                 pattern = 16'hA5C3 ^ 16'(a * 16'h0101);
                 if (round == 1) pattern = ~pattern;
                 sent = pattern;
@@ -486,6 +488,230 @@ module tb_spi_regs;
         check("clear in event cycle leaves bit set", 64'(value), 64'h2);
     endtask
 
+    // PATH FAULTS
+    task automatic pulse_path_faults(input logic [3:0] faults);
+        @(posedge clk);
+        #1 path_fault_events = faults;
+        @(posedge clk);
+        #1 path_fault_events = '0;
+    endtask
+
+    // Faults arrive in the write strobe cycle, or one cycle earlier with early set.
+    task automatic write_during_faults(input logic [6:0] addr, input logic [15:0] data,
+                                       input logic [3:0] faults, input bit early);
+        fork
+            spi_write(addr, data);
+            begin
+                if (early)
+                    wait_write_decision();
+                else
+                    wait_write_strobe();
+                path_fault_events = faults;
+                @(posedge clk);
+                #1 path_fault_events = '0;
+            end
+        join
+    endtask
+
+    // Faults arrive in the read capture cycle, or one cycle earlier with early set.
+    task automatic read_during_faults(input logic [6:0] addr, input logic [3:0] faults, input bit early,
+                                      output logic [15:0] data);
+        logic [15:0] captured;
+        fork
+            spi_read(addr, captured);
+            begin
+                wait_read_capture(early);
+                path_fault_events = faults;
+                @(posedge clk);
+                #1 path_fault_events = '0;
+            end
+        join
+        data = captured;
+    endtask
+
+    task automatic test_path_faults();
+        logic [3:0] mask;
+        do_reset();
+        spi_read(7'h3F, value);
+        check("PATH_FAULTS reset value", 64'(value), 64'h0);
+
+        // other events leave the path faults alone
+        `PULSE(loss_event)
+        `PULSE(relock_event)
+        `PULSE(underflow_event)
+        `PULSE(writer_drop_event)
+        `PULSE(bad_line_event)
+        `PULSE(frame_start)
+        spi_read(7'h3F, value);
+        check("PATH_FAULTS ignores other events", 64'(value), 64'h0);
+        spi_read(7'h04, value);
+        check("IRQ bit 4 ignores other events", 64'(value), 64'hF);
+        spi_write(7'h04, 16'h000F);
+
+        // each bit alone
+        for (int k = 0; k < 4; k++) begin
+            mask = 4'(1 << k);
+            `PULSE(path_fault_events[k])
+            spi_read(7'h3F, value);
+            check($sformatf("PATH_FAULTS bit %0d sets", k), 64'(value), 64'(mask));
+            spi_read(7'h04, value);
+            check($sformatf("IRQ bit 4 from path fault %0d", k), 64'(value), 64'h10);
+            repeat (1000) @(posedge clk);
+            spi_read(7'h3F, value);
+            check($sformatf("PATH_FAULTS bit %0d sticky", k), 64'(value), 64'(mask));
+            spi_write(7'h3F, 16'hFFFF ^ 16'(mask));
+            spi_read(7'h3F, value);
+            check($sformatf("PATH_FAULTS bit %0d kept by a write of 0", k), 64'(value), 64'(mask));
+            spi_write(7'h3F, 16'(mask));
+            spi_read(7'h3F, value);
+            check($sformatf("PATH_FAULTS bit %0d clears on a write of 1", k), 64'(value), 64'h0);
+            spi_read(7'h04, value);
+            check($sformatf("IRQ bit 4 kept when path fault %0d clears", k), 64'(value), 64'h10);
+            spi_write(7'h04, 16'h0010);
+        end
+
+        // a write of 1 clears its own bit only
+        for (int k = 0; k < 4; k++) begin
+            pulse_path_faults(4'hF);
+            spi_write(7'h3F, 16'(1 << k));
+            spi_read(7'h3F, value);
+            check($sformatf("write of 1 to bit %0d keeps the others", k), 64'(value), 64'(4'hF ^ 4'(1 << k)));
+            spi_write(7'h3F, 16'h000F);
+        end
+
+        // CLEAR_COUNTERS and core reset
+        pulse_path_faults(4'hF);
+        spi_write(7'h03, 16'h0004);
+        spi_read(7'h3F, value);
+        check("PATH_FAULTS clear on CLEAR_COUNTERS", 64'(value), 64'h0);
+
+        pulse_path_faults(4'hF);
+        if (fault != "path_reset")
+            do_reset();
+        spi_read(7'h3F, value);
+        check("PATH_FAULTS clear on core reset", 64'(value), 64'h0);
+        spi_read(7'h04, value);
+        check("IRQ_STATUS clear on core reset", 64'(value), 64'h0);
+
+        // Faults during the reset are lost, one in the first cycle after it is kept.
+        @(posedge clk);
+        #1 rst = 1'b1;
+        path_fault_events = 4'hF;
+        repeat (3) @(posedge clk);
+        #1 path_fault_events = '0;
+        @(posedge clk);
+        #1 rst = 1'b0;
+        path_fault_events = 4'b0101;
+        @(posedge clk);
+        #1 path_fault_events = '0;
+        model_reset();
+        spi_read(7'h3F, value);
+        check("path faults in and right after reset", 64'(value), 64'h5);
+        spi_read(7'h04, value);
+        check("IRQ bit 4 right after reset", 64'(value), 64'h10);
+
+        // clear in the cycle of a fault
+        for (int k = 0; k < 4; k++) begin
+            mask = 4'(1 << k);
+            pulse_path_faults(4'hF);
+            write_during_faults(7'h03, 16'h0004, mask, fault == "path_clear");
+            spi_read(7'h3F, value);
+            check($sformatf("CLEAR_COUNTERS in fault %0d cycle", k), 64'(value), 64'(mask));
+
+            pulse_path_faults(4'hF);
+            write_during_faults(7'h3F, 16'h000F, mask, fault == "path_write");
+            spi_read(7'h3F, value);
+            check($sformatf("write of 1 in fault %0d cycle", k), 64'(value), 64'(mask));
+            spi_write(7'h3F, 16'h000F);
+        end
+
+        // read timing: a fault shows in the next core clock
+        spi_write(7'h04, 16'h001F);
+        read_during_faults(7'h3F, 4'h2, 1'b1, value);
+        check("fault before the capture cycle is read", 64'(value), 64'h2);
+        read_during_faults(7'h3F, 4'h8, fault == "path_read", value);
+        check("fault in the capture cycle reads the old value", 64'(value), 64'h2);
+        spi_read(7'h3F, value);
+        check("fault in the capture cycle is set afterwards", 64'(value), 64'hA);
+        spi_write(7'h3F, 16'h000F);
+        spi_write(7'h04, 16'h0010);
+        read_during_faults(7'h04, 4'h1, 1'b0, value);
+        check("IRQ read in the fault cycle returns the old value", 64'(value), 64'h0);
+        spi_read(7'h04, value);
+        check("IRQ bit 4 set after the read", 64'(value), 64'h10);
+        spi_write(7'h3F, 16'h000F);
+        spi_write(7'h04, 16'h0010);
+
+        // irq_n with IRQ_ENABLE bit 4
+        spi_write(7'h05, 16'h0010);
+        pulse_path_faults(4'h4);
+        repeat (2) @(posedge clk);
+        #1 check("irq_n low on a path fault", 64'(irq_n), 64'h0);
+        spi_write(7'h05, 16'h000F);
+        repeat (2) @(posedge clk);
+        #1 check("irq_n high with bit 4 disabled", 64'(irq_n), 64'h1);
+        spi_write(7'h05, 16'h0010);
+        repeat (2) @(posedge clk);
+        #1 check("irq_n low with bit 4 enabled again", 64'(irq_n), 64'h0);
+        spi_write(7'h04, 16'h000F);
+        repeat (2) @(posedge clk);
+        #1 check("irq_n kept by a clear of other bits", 64'(irq_n), 64'h0);
+        spi_write(7'h04, 16'h0010);
+        repeat (2) @(posedge clk);
+        #1 check("irq_n high once bit 4 clears", 64'(irq_n), 64'h1);
+        spi_read(7'h3F, value);
+        check("PATH_FAULTS kept over an IRQ clear", 64'(value), 64'h4);
+
+        // The same fault again sets IRQ bit 4 although its PATH_FAULTS bit is still set.
+        if (fault != "path_again")
+            pulse_path_faults(4'h4);
+        spi_read(7'h04, value);
+        check("repeated fault sets IRQ bit 4", 64'(value), 64'h10);
+        repeat (2) @(posedge clk);
+        #1 check("irq_n low on a repeated fault", 64'(irq_n), 64'h0);
+        spi_read(7'h3F, value);
+        check("repeated fault keeps PATH_FAULTS", 64'(value), 64'h4);
+
+        pulse_path_faults(4'hF);
+        for (int k = 0; k < 4; k++) begin
+            spi_write(7'h04, 16'h0010);
+            spi_read(7'h04, value);
+            check($sformatf("IRQ bit 4 clears before repeat %0d", k), 64'(value), 64'h0);
+            `PULSE(path_fault_events[k])
+            spi_read(7'h04, value);
+            check($sformatf("repeated fault %0d sets IRQ bit 4", k), 64'(value), 64'h10);
+        end
+
+        write_during_faults(7'h04, 16'h0010, 4'h8, 1'b0);
+        spi_read(7'h04, value);
+        check("IRQ clear in a fault cycle leaves bit 4 set", 64'(value), 64'h10);
+
+        // Decode: every other address reads as before while the faults are set,
+        // and writes of ones elsewhere leave them alone.
+        model[7'h04] = 16'h0010;
+        model[7'h05] = 16'h0010;
+        model[7'h3F] = 16'h000F;
+        read_all("with path faults set");
+        spi_write(7'h0B, 16'hFFFF);
+        spi_write(7'h17, 16'hFFFF);
+        spi_write(7'h3E, 16'hFFFF);
+        spi_write(7'h7F, 16'hFFFF);
+        spi_read(7'h3F, value);
+        check("PATH_FAULTS kept over writes elsewhere", 64'(value), 64'hF);
+        spi_read(7'h04, value);
+        check("IRQ_STATUS kept over writes elsewhere", 64'(value), 64'h10);
+        spi_read(7'h0B, value);
+        check("unlisted 0x0B reads 0", 64'(value), 64'h0);
+        spi_read(7'h17, value);
+        check("unlisted 0x17 reads 0", 64'(value), 64'h0);
+        spi_read(7'h7F, value);
+        check("unlisted 0x7F reads 0", 64'(value), 64'h0);
+
+        spi_write(7'h3F, 16'h000F);
+        spi_write(7'h04, 16'h001F);
+        spi_write(7'h05, 16'h0000);
+    endtask
+
     task automatic test_status_and_commands();
         do_reset();
         for (int bit_index = 0; bit_index < 5; bit_index++) begin
@@ -633,6 +859,7 @@ module tb_spi_regs;
         test_concurrent_write_frame();
         test_counters();
         test_irq();
+        test_path_faults();
         test_status_and_commands();
         test_mid_frame();
         test_reset_mid_traffic();
