@@ -77,22 +77,27 @@ or until the first active clock if no answer has come by then. An answer is
 taken only in that window, so an answer in any other cycle (such as the first
 cycle after a display reset) is ignored.
 
-This is how the rest of a claimed buffer is discarded when a frame ends early
+The rest of a claimed buffer can be left in the FIFO when a frame ends early
 (after an underflow, in an all-clear frame that reads nothing, or after a
-display reset). The top level connects:
+display reset). The memory system discards it at the next claim, and answers
+the claim only after these steps:
 
-* the read-side reset of the display FIFO to ``disp_reset || disp_flush``.
-  While it is high the FIFO is held in its unit reset, both pointers are
-  cleared and the memory side sees ``wr_ready`` low;
-* the memory system answers a claim only after it has switched its display
-  stream to row 0 of the newly claimed buffer, and it drops any words of the
-  old buffer still in flight from the SDRAM.
+* it resets the write side of the display FIFO, which puts the whole FIFO
+  through its unit reset, and waits until the FIFO is ready again;
+* it switches its display stream to row 0 of the newly claimed buffer, and
+  drops any words of the old buffer still in flight from the SDRAM.
 
-The FIFO can only take words again after the answer, so every word the
-display reads after ``disp_claim_done`` belongs to the new buffer, starting at
-row 0. ``disp_rd_ready`` is low from the claim until the answer, and it is
-high only in the read clocks of an active line of a frame that reads its
-buffer.
+Every word the display reads after ``disp_claim_done`` therefore belongs to
+the new buffer, starting at row 0. ``disp_rd_ready`` is low from the claim
+until the answer, and it is high only in the read clocks of an active line of
+a frame that reads its buffer.
+
+The top level leaves ``disp_flush`` unconnected. If it held the read side of
+the FIFO in reset, the FIFO would stay busy while the memory system waits for
+it to reopen, no answer would come before the first active clock, and every
+frame would go out all-clear. The display unit testbench, whose memory model
+answers without waiting for the FIFO, uses ``disp_reset || disp_flush`` as the
+read-side reset of its FIFO.
 
 All-clear rules
 ---------------
@@ -118,6 +123,10 @@ end of the frame, ``REFINED`` of the frame becomes 0, and ``disp_underflow``
 pulses. The reads go on at the normal rate for the rest of the frame, so
 every later line that finds the FIFO empty at a read clock also pulses once.
 ``disp_underflow`` pulses at most once per line.
+
+A memory reset during the active lines has the same effect. The display FIFO
+goes through its unit reset, so the next read clock underflows, the lines
+already sent keep their mask pixels, and the frame ends with ``REFINED`` 0.
 
 Status towards the core
 ~~~~~~~~~~~~~~~~~~~~~~~

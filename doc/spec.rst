@@ -183,13 +183,15 @@ or in a unit reset.
      - a loss for every domain. SDRAM outputs reset to NOP (CS_n high) with
        CKE high and DQM high, DQ released. The first command after the reset
        is PRECHARGE ALL, followed by the full initialization sequence. Every
-       buffer becomes free and invalid
+       buffer becomes free and invalid. A display frame whose active lines
+       are being sent underflows, keeps the mask pixels already sent and
+       ends with ``REFINED`` 0
    * - disp
      - none
      - the display FIFO goes through a unit reset, the display releases its
-       buffer, display timing restarts at the first line of vertical blanking
-       with all-clear output, and the next display frame start claims a buffer
-       as usual
+       buffer and gives up a claim in flight, and display timing restarts
+       with a frame start at the first clock of vertical blanking, which
+       claims a buffer as usual. Every output bit is 0 until then
 
 A unit reset of an asynchronous FIFO works as follows. A reset on either side
 clears that side's pointer and raises a request that is passed to the other
@@ -451,8 +453,8 @@ is ``{L1, L0}``.
    * - 12:11
      - ``TAG``, input frame number of the mask, modulo 4
    * - 13
-     - ``REFINED``, 1 when the mask comes from a valid buffer, 0 when the
-       all-clear substitute is sent
+     - ``REFINED``, 1 when every mask pixel of the frame came from a valid
+       buffer, 0 when any part of it was the all-clear substitute
 
 ``M0`` and ``M1`` are 0 outside display enable. ``TAG`` and ``REFINED`` are constant
 over a display frame and change only in the first clock of vertical blanking.

@@ -193,8 +193,8 @@ module display_out (
     end
 
     // BUFFER CLAIM
-    // The display FIFO is held flushed from the claim until the answer, so
-    // no word of the old buffer can follow the answer. An answer is taken
+    // The memory system flushes the display FIFO before it answers a claim,
+    // so no word of the old buffer can follow the answer. An answer is taken
     // only up to the first active clock of the frame.
     logic       answer_wait;
     logic       answered;
