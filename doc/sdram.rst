@@ -169,7 +169,10 @@ After every release of the memory-domain reset the command sequence is:
 4. MODE REGISTER SET (BA 0, A 0x037), then NOP for 1 clock.
 
 The channel is then ready. While the memory domain is in reset, every output
-is held at NOP (CS_n high) with CKE high, DQM high and DQ released.
+is held at NOP (CS_n high) with CKE high, DQM high and DQ released, from the
+first memory clock edge at which the reset is seen. The output registers
+take the reset synchronously, so a reset that asserts between two edges
+never moves a pin inside the SDRAM's setup or hold window.
 
 Memory map
 ----------
@@ -208,7 +211,7 @@ grant is a register, so arbitration never shares a clock with a FIFO level.
 The level and the decision made from it are each registered, which makes the
 decision two clocks late. A late decision only delays a burst, except just
 after the client has moved words itself. A writer therefore decides only when
-no word has left its FIFO in the last two clocks, and a reader only when no
+no word has left its stage in the last two clocks, and a reader only when no
 word has entered its FIFO in the last two clocks. Neither decides while it
 has a burst, a drain or a fill of its own in progress, nor in the two clocks
 after a writer restart. The request register lags a discard or a restart by
@@ -218,8 +221,19 @@ the new one at row 0.
 
 The word count is compared one clock ahead. The sequencer registers the
 window in which it takes write words and the end of the burst, and compares
-the count with ``burst_words - 1`` held in a register, so the clock that pops
-the write FIFO contains no count compare.
+the count with ``burst_words - 1`` held in a register, so the clock that takes
+a write word contains no count compare.
+
+A writer keeps a four-word stage between its FIFO and the sequencer. The
+stage pops the FIFO from a registered accept, and the sequencer takes from
+the stage's registered count, so no handshake runs from the FIFO through the
+sequencer and back in one clock. A writer counts the words of its FIFO and its
+stage together, both sampled in the same clock, so a word that moves between
+them is counted once. A flush of the FIFO (a reset of the core domain) also
+empties the stage, because the words held there belong to the flushed
+stream. During a flush the FIFO reports no words and the stage holds at most
+four, fewer than the shortest row (8 words at a width of 64), so no burst
+starts on the flushed stream.
 
 Every burst takes ``n + 7`` memory clocks from its ACTIVE to the next ACTIVE:
 tRCD (3), the ``n`` words, BURST TERMINATE (1) and tRP after the PRECHARGE

@@ -1,6 +1,7 @@
 rtl/lib/async_fifo.sv
 rtl/lib/bit_sync.sv
 rtl/lib/cdc_word.sv
+rtl/lib/reset_copies.sv
 rtl/lib/reset_sync.sv
 rtl/brachiopod_core.sv
 rtl/brachiopod_top.sv

@@ -7,6 +7,14 @@ set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 # read_slang knows the ports and parameters of every primitive.
 yosys read_slang -v $cells -v flow/io_cells.v -f $::env(FILES) --top $top
 
+# LOCAL RESET COPIES
+# The async FIFOs and the reset copies register their domain resets locally.
+# Marked as kept, these registers survive the merge pass, which would
+# otherwise fold them into one register per domain that drives logic across
+# the die.
+yosys proc
+yosys setattr -set keep 1 w:*reset_local %ci1:+\$dff,\$adff\[Q\]
+
 # SYNTHESIZE
 yosys synth_ecp5 -top $top -json $out/$top.json
 

@@ -27,6 +27,7 @@ module mask_channel #(
     input  logic        write_fifo_valid,
     input  logic [31:0] write_fifo_data,
     input  logic [9:0]  write_fifo_level,
+    input  logic        write_fifo_flushed,
     output logic        write_fifo_pop,
     output logic        write_idle,
 
@@ -60,7 +61,8 @@ module mask_channel #(
     logic [5:0]  request_bank;
     logic [38:0] request_row;
     logic        burst_end;
-    logic        write_take;
+    logic        write_take, write_valid;
+    logic [31:0] write_data;
     logic        read_valid, read_last;
     logic [1:0]  read_client;
     logic [31:0] read_data;
@@ -107,9 +109,10 @@ module mask_channel #(
         .clk, .reset,
         .restart(write_restart),
         .buffer_valid(write_buffer_valid), .buffer(write_buffer), .burst_words, .height,
-        .fifo_valid(write_fifo_valid), .fifo_level(write_fifo_level), .fifo_pop(write_fifo_pop),
+        .fifo_valid(write_fifo_valid), .fifo_data(write_fifo_data), .fifo_level(write_fifo_level),
+        .fifo_flushed(write_fifo_flushed), .fifo_pop(write_fifo_pop),
         .sdram_request(request[1]), .sdram_bank(request_bank[3:2]), .sdram_row(request_row[25:13]),
-        .grant(grant[1]), .burst_end, .write_take,
+        .grant(grant[1]), .burst_end, .write_take, .write_valid, .write_data,
         .idle(write_idle)
     );
 
@@ -137,7 +140,7 @@ module mask_channel #(
     sdram_ctrl #(.CLIENTS(3), .POWER_UP_WAIT(POWER_UP_WAIT)) sequencer (
         .clk, .reset, .read_latency, .burst_words, .ready,
         .request, .request_write(3'b010), .request_bank, .request_row, .grant, .burst_end,
-        .write_take, .write_valid(write_fifo_valid), .write_data(write_fifo_data),
+        .write_take, .write_valid, .write_data,
         .read_valid, .read_client, .read_last, .read_data,
         .cmd_cs_n, .cmd_ras_n, .cmd_cas_n, .cmd_we_n, .cmd_ba, .cmd_a, .cmd_dqm, .cmd_dq,
         .cmd_dq_drive, .dq_captured

@@ -123,6 +123,19 @@ module mem_system #(
     localparam logic [2:0] OP_LOSS  = 3'd2;
     localparam logic [2:0] OP_STALE = 3'd3;
 
+    // LOCAL RESETS
+    // The domain reset reaches three groups through registers of their own:
+    // the control (crossings, buffer managers and their sequencing), the luma
+    // channel with its FIFO ends, and the mask channel with its FIFO ends.
+    // Each register is placed beside its group, so no path starts at one
+    // reset register and crosses the die. Every group leaves reset on the
+    // same clock.
+    logic reset_control, reset_luma, reset_mask;
+
+    reset_copies #(.COPIES(3)) memory_resets (
+        .clk(mem_clk), .reset(mem_reset), .copies({reset_mask, reset_luma, reset_control})
+    );
+
     // QUASI-STATIC SETTINGS
     logic [24:0] settings;
     logic [2:0]  read_latency;
@@ -132,7 +145,7 @@ module mem_system #(
     cdc_word #(.WIDTH(25), .RESET_VALUE({3'd5, 11'd1920, 11'd1080})) settings_crossing (
         .src_clk(core_clk), .src_reset(core_reset), .src_valid(1'b1), .src_ready(),
         .src_data({mem_read_latency, width, height}),
-        .dst_clk(mem_clk), .dst_reset(mem_reset), .dst_ready(1'b1),
+        .dst_clk(mem_clk), .dst_reset(reset_control), .dst_ready(1'b1),
         .dst_data(settings), .dst_updated()
     );
 
@@ -141,8 +154,8 @@ module mem_system #(
     // The crossing takes a register, never a gate, so it cannot see a glitch.
     logic channels_ready;
 
-    always_ff @(posedge mem_clk or posedge mem_reset)
-        if (mem_reset)
+    always_ff @(posedge mem_clk or posedge reset_control)
+        if (reset_control)
             channels_ready <= 1'b0;
         else
             channels_ready <= luma_ready & mask_ready;
@@ -157,8 +170,8 @@ module mem_system #(
         .clk(mem_clk), .in_async({core_reset, disp_reset}), .out({core_down, disp_down})
     );
 
-    always_ff @(posedge mem_clk or posedge mem_reset)
-        if (mem_reset) begin
+    always_ff @(posedge mem_clk or posedge reset_control)
+        if (reset_control) begin
             core_down_last <= 1'b1;
             disp_down_last <= 1'b1;
         end else begin
@@ -176,12 +189,12 @@ module mem_system #(
     cdc_word #(.WIDTH(13)) event_crossing (
         .src_clk(core_clk), .src_reset(core_reset), .src_valid(event_valid), .src_ready(event_ready),
         .src_data({event_code, event_flag, event_frame}),
-        .dst_clk(mem_clk), .dst_reset(mem_reset), .dst_ready(!event_pending && !core_down),
+        .dst_clk(mem_clk), .dst_reset(reset_control), .dst_ready(!event_pending && !core_down),
         .dst_data(event_word), .dst_updated(event_arrived)
     );
 
     cdc_word #(.WIDTH(13)) answer_crossing (
-        .src_clk(mem_clk), .src_reset(mem_reset), .src_valid(answer_send), .src_ready(answer_idle),
+        .src_clk(mem_clk), .src_reset(reset_control), .src_valid(answer_send), .src_ready(answer_idle),
         .src_data(answer_word),
         .dst_clk(core_clk), .dst_reset(core_reset), .dst_ready(1'b1),
         .dst_data({answer_code, answer_ok, answer_frame}), .dst_updated(answer_valid)
@@ -196,12 +209,12 @@ module mem_system #(
     cdc_word #(.WIDTH(1)) claim_crossing (
         .src_clk(disp_clk), .src_reset(disp_reset), .src_valid(disp_claim), .src_ready(),
         .src_data(1'b1),
-        .dst_clk(mem_clk), .dst_reset(mem_reset), .dst_ready(!claim_pending && !disp_down),
+        .dst_clk(mem_clk), .dst_reset(reset_control), .dst_ready(!claim_pending && !disp_down),
         .dst_data(), .dst_updated(claim_arrived)
     );
 
     cdc_word #(.WIDTH(10)) claim_answer_crossing (
-        .src_clk(mem_clk), .src_reset(mem_reset), .src_valid(claim_send), .src_ready(claim_idle),
+        .src_clk(mem_clk), .src_reset(reset_control), .src_valid(claim_send), .src_ready(claim_idle),
         .src_data(claim_word),
         .dst_clk(disp_clk), .dst_reset(disp_reset), .dst_ready(1'b1),
         .dst_data({disp_claim_ok, disp_claim_valid, disp_claim_frame}), .dst_updated(disp_claim_done)
@@ -215,22 +228,22 @@ module mem_system #(
     cdc_word #(.WIDTH(11)) prev_request_crossing (
         .src_clk(core_clk), .src_reset(core_reset), .src_valid(prev_req_valid), .src_ready(prev_req_ready),
         .src_data(prev_req_row),
-        .dst_clk(mem_clk), .dst_reset(mem_reset), .dst_ready(prev_request_ready && !core_down),
+        .dst_clk(mem_clk), .dst_reset(reset_control), .dst_ready(prev_request_ready && !core_down),
         .dst_data(prev_request_row), .dst_updated(prev_request_arrived)
     );
 
     cdc_word #(.WIDTH(11)) warp_request_crossing (
         .src_clk(core_clk), .src_reset(core_reset), .src_valid(warp_req_valid), .src_ready(warp_req_ready),
         .src_data(warp_req_row),
-        .dst_clk(mem_clk), .dst_reset(mem_reset), .dst_ready(warp_request_ready && !core_down),
+        .dst_clk(mem_clk), .dst_reset(reset_control), .dst_ready(warp_request_ready && !core_down),
         .dst_data(warp_request_row), .dst_updated(warp_request_arrived)
     );
 
     // ROW FIFOS
-    logic        luma_fifo_valid, luma_fifo_pop;
+    logic        luma_fifo_valid, luma_fifo_pop, luma_fifo_flushed;
     logic [31:0] luma_fifo_data;
     logic [10:0] luma_fifo_level;
-    logic        mask_fifo_valid, mask_fifo_pop;
+    logic        mask_fifo_valid, mask_fifo_pop, mask_fifo_flushed;
     logic [31:0] mask_fifo_data;
     logic [9:0]  mask_fifo_level;
     logic        prev_push_valid, prev_fifo_ready;
@@ -247,13 +260,13 @@ module mem_system #(
     async_fifo #(.WIDTH(32), .DEPTH_LOG2(10), .OUTPUT_REGISTER(1'b1)) luma_write_fifo (
         .wr_clk(core_clk), .wr_reset(core_reset),
         .wr_valid(luma_wr_valid), .wr_ready(luma_wr_ready), .wr_data(luma_wr_data), .wr_level(),
-        .rd_clk(mem_clk), .rd_reset(mem_reset),
+        .rd_clk(mem_clk), .rd_reset(reset_luma),
         .rd_valid(luma_fifo_valid), .rd_ready(luma_fifo_pop), .rd_data(luma_fifo_data),
-        .rd_level(luma_fifo_level), .rd_flushed()
+        .rd_level(luma_fifo_level), .rd_flushed(luma_fifo_flushed)
     );
 
     async_fifo #(.WIDTH(33), .DEPTH_LOG2(10), .OUTPUT_REGISTER(1'b1)) prev_read_fifo (
-        .wr_clk(mem_clk), .wr_reset(mem_reset),
+        .wr_clk(mem_clk), .wr_reset(reset_luma),
         .wr_valid(prev_push_valid), .wr_ready(prev_fifo_ready), .wr_data(prev_push_data),
         .wr_level(prev_fifo_level),
         .rd_clk(core_clk), .rd_reset(core_reset),
@@ -264,13 +277,13 @@ module mem_system #(
     async_fifo #(.WIDTH(32), .DEPTH_LOG2(9), .OUTPUT_REGISTER(1'b1)) mask_write_fifo (
         .wr_clk(core_clk), .wr_reset(core_reset),
         .wr_valid(mask_wr_valid), .wr_ready(mask_wr_ready), .wr_data(mask_wr_data), .wr_level(),
-        .rd_clk(mem_clk), .rd_reset(mem_reset),
+        .rd_clk(mem_clk), .rd_reset(reset_mask),
         .rd_valid(mask_fifo_valid), .rd_ready(mask_fifo_pop), .rd_data(mask_fifo_data),
-        .rd_level(mask_fifo_level), .rd_flushed()
+        .rd_level(mask_fifo_level), .rd_flushed(mask_fifo_flushed)
     );
 
     async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .OUTPUT_REGISTER(1'b1)) warp_read_fifo (
-        .wr_clk(mem_clk), .wr_reset(mem_reset),
+        .wr_clk(mem_clk), .wr_reset(reset_mask),
         .wr_valid(warp_push_valid), .wr_ready(warp_fifo_ready), .wr_data(warp_push_data),
         .wr_level(warp_fifo_level),
         .rd_clk(core_clk), .rd_reset(core_reset),
@@ -281,7 +294,7 @@ module mem_system #(
     // The memory side flushes the display FIFO at every claim, so no word of
     // the old buffer can follow the claim answer.
     async_fifo #(.WIDTH(32), .DEPTH_LOG2(9), .OUTPUT_REGISTER(1'b1)) display_fifo (
-        .wr_clk(mem_clk), .wr_reset(mem_reset || display_flush),
+        .wr_clk(mem_clk), .wr_reset(reset_mask || display_flush),
         .wr_valid(display_push_valid), .wr_ready(display_fifo_ready), .wr_data(display_push_data),
         .wr_level(display_fifo_level),
         .rd_clk(disp_clk), .rd_reset(disp_reset),
@@ -307,7 +320,7 @@ module mem_system #(
     logic       luma_drop, mask_drop, mask_skip;
 
     frame_buffers #(.DISPLAY(0)) luma_buffers (
-        .clk(mem_clk), .reset(mem_reset),
+        .clk(mem_clk), .reset(reset_control),
         .cmd_valid(luma_cmd_valid), .cmd_agent, .cmd_op, .cmd_frame, .cmd_flag,
         .rsp_valid(luma_rsp_valid), .rsp_ok(luma_rsp_ok), .rsp_buffer(luma_rsp_buffer),
         .rsp_frame(luma_rsp_frame), .rsp_flag(luma_rsp_flag),
@@ -315,7 +328,7 @@ module mem_system #(
     );
 
     frame_buffers #(.DISPLAY(1)) mask_buffers (
-        .clk(mem_clk), .reset(mem_reset),
+        .clk(mem_clk), .reset(reset_control),
         .cmd_valid(mask_cmd_valid), .cmd_agent, .cmd_op, .cmd_frame, .cmd_flag,
         .rsp_valid(mask_rsp_valid), .rsp_ok(mask_rsp_ok), .rsp_buffer(mask_rsp_buffer),
         .rsp_frame(mask_rsp_frame), .rsp_flag(mask_rsp_flag),
@@ -326,8 +339,8 @@ module mem_system #(
     logic [1:0] luma_heard_buffer, mask_heard_buffer;
     logic [7:0] luma_heard_frame, mask_heard_frame;
 
-    always_ff @(posedge mem_clk or posedge mem_reset)
-        if (mem_reset) begin
+    always_ff @(posedge mem_clk or posedge reset_control)
+        if (reset_control) begin
             luma_heard_ok     <= 1'b0;
             luma_heard_buffer <= '0;
             luma_heard_frame  <= '0;
@@ -381,8 +394,8 @@ module mem_system #(
     assign flag  = event_word[8];
     assign frame = event_word[7:0];
 
-    always_ff @(posedge mem_clk or posedge mem_reset)
-        if (mem_reset) begin
+    always_ff @(posedge mem_clk or posedge reset_control)
+        if (reset_control) begin
             step              <= P_IDLE;
             event_pending     <= 1'b0;
             claim_pending     <= 1'b0;
@@ -620,8 +633,8 @@ module mem_system #(
     logic display_valid_last;
 
     // A writer restarts in the P_ANSWER clock that hands it the new buffer.
-    always_ff @(posedge mem_clk or posedge mem_reset)
-        if (mem_reset) begin
+    always_ff @(posedge mem_clk or posedge reset_control)
+        if (reset_control) begin
             prev_valid_last    <= 1'b0;
             warp_valid_last    <= 1'b0;
             display_valid_last <= 1'b0;
@@ -642,21 +655,21 @@ module mem_system #(
     // The read latency is a register with a legal range of 4 to 7.
     logic [2:0] latency;
 
-    always_ff @(posedge mem_clk or posedge mem_reset)
-        if (mem_reset)
+    always_ff @(posedge mem_clk or posedge reset_control)
+        if (reset_control)
             latency <= 3'd5;
         else
             latency <= (read_latency < 3'd4) ? 3'd4 : read_latency;
 
     // CHANNELS
     luma_channel #(.POWER_UP_WAIT(POWER_UP_WAIT)) luma (
-        .clk(mem_clk), .clk_shifted(mem_clk_shifted), .reset(mem_reset),
+        .clk(mem_clk), .clk_shifted(mem_clk_shifted), .reset(reset_luma),
         .read_latency(latency), .burst_words({1'b0, mem_width[10:2]}), .height(mem_height),
         .ready(luma_ready),
         .write_restart(luma_restart), .write_buffer_valid(luma_write_valid),
         .write_buffer(luma_write_buffer),
         .write_fifo_valid(luma_fifo_valid), .write_fifo_data(luma_fifo_data),
-        .write_fifo_level(luma_fifo_level), .write_fifo_pop(luma_fifo_pop),
+        .write_fifo_level(luma_fifo_level), .write_fifo_flushed(luma_fifo_flushed), .write_fifo_pop(luma_fifo_pop),
         .write_idle(luma_writer_idle),
         .read_discard(prev_discard),
         .read_request_valid(prev_request_arrived), .read_request_ready(prev_request_ready),
@@ -671,7 +684,7 @@ module mem_system #(
     );
 
     mask_channel #(.POWER_UP_WAIT(POWER_UP_WAIT)) mask (
-        .clk(mem_clk), .clk_shifted(mem_clk_shifted), .reset(mem_reset),
+        .clk(mem_clk), .clk_shifted(mem_clk_shifted), .reset(reset_mask),
         .read_latency(latency), .burst_words({2'b00, mem_width[10:3]}), .height(mem_height),
         .ready(mask_ready),
         .display_restart, .display_buffer_valid(display_valid), .display_buffer,
@@ -680,7 +693,7 @@ module mem_system #(
         .write_restart(mask_restart), .write_buffer_valid(mask_write_valid),
         .write_buffer(mask_write_buffer),
         .write_fifo_valid(mask_fifo_valid), .write_fifo_data(mask_fifo_data),
-        .write_fifo_level(mask_fifo_level), .write_fifo_pop(mask_fifo_pop),
+        .write_fifo_level(mask_fifo_level), .write_fifo_flushed(mask_fifo_flushed), .write_fifo_pop(mask_fifo_pop),
         .write_idle(mask_writer_idle),
         .warp_discard, .warp_request_valid(warp_request_arrived),
         .warp_request_ready(warp_request_ready), .warp_request_row(warp_request_row),
@@ -721,8 +734,8 @@ module mem_system #(
         assign flip = spacing == 2'd0 && (owed != 3'd0 || pulse_arrivals[k] != 2'd0);
         assign owed_next = 4'(owed) + 4'(pulse_arrivals[k]) - 4'(flip);
 
-        always_ff @(posedge mem_clk or posedge mem_reset)
-            if (mem_reset) begin
+        always_ff @(posedge mem_clk or posedge reset_control)
+            if (reset_control) begin
                 owed    <= '0;
                 spacing <= '0;
             end else begin

@@ -27,7 +27,7 @@ record() {
 }
 
 rtl=(
-    "$repo/rtl/lib/async_fifo.sv" "$repo/rtl/lib/cdc_word.sv" "$repo/rtl/lib/bit_sync.sv"
+    "$repo/rtl/lib/async_fifo.sv" "$repo/rtl/lib/cdc_word.sv" "$repo/rtl/lib/bit_sync.sv" "$repo/rtl/lib/reset_copies.sv"
     "$repo/rtl/mem/sdram_io.sv" "$repo/rtl/mem/row_reader.sv" "$repo/rtl/mem/row_writer.sv"
     "$repo/rtl/mem/luma_channel.sv" "$repo/rtl/mem/mask_channel.sv"
 )
