@@ -7,7 +7,7 @@ include flow/flow.mk
 
 UNIT_SUITES = $(sort $(wildcard tests/unit/*/run.sh))
 
-.PHONY: ci test lint unit pytest top top-serial faults release
+.PHONY: ci test lint unit pytest top top-serial full-frame faults release
 
 # CI
 ci:
@@ -35,6 +35,12 @@ unit:
 # TOP LEVEL
 top:
 	bash tests/top/run.sh
+
+# FULL-LENGTH RUN
+# One 1080p60 sequence through the core in Verilator, outside CI. Results go
+# to $(BUILD)/full-frame.
+full-frame:
+	BUILD=$(BUILD) bash tests/top/full_frame.sh
 
 # RELEASE
 # Every result from committed files: the image on four seeds with its crossing

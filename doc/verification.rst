@@ -315,6 +315,110 @@ line per test and ends with ``N passed, M failed``. A bench that does not
 build, a time-out, a crash or a missing result line is a failure. Logs go to
 ``build/top``.
 
+Full-length run
+---------------
+
+``make full-frame`` runs one test, ``full_frame``, at the production size and
+timing. It is not part of CI. ``tests/top/full_frame.sh`` builds ``tb_core``
+with ``FRAME_HEIGHT`` 1080 and ``FRAME_BLANK`` 45 (bench ``tb_core_1080`` in
+``tests/top/full_frame.txt``) and runs it through ``run.sh``, so it shares the
+power-up, the monitor, the SDRAM models and the model masks with the CI
+tests. The core is built with ``PIXEL_PATH`` 2, the production configuration.
+The transmitter sends 1920 by 1080 frames of 1100 link clocks by 1125 lines.
+Power-up writes no register, so the core and the display run on the reset
+values (1080p60) and the link aligns without ``COMMAND.RELOCK``. Logs go to
+``$(BUILD)/full-frame/top``.
+
+The test runs from power-up until the display has sent the mask of frame C,
+where A is the relock frame, about five input frames in all.
+
+* Every mask completed after relock is read back from the mask SDRAM model
+  and compared pixel by pixel with ``expected_masks.py --height 1080``. The
+  mask of A must be all-clear. The first ten differences are printed with
+  frame, row and column.
+* The display frames that show B and C are compared by the output link
+  monitor. The TAG offset is read from the core's frame number through a
+  hierarchical probe, so that the first refined display frame is compared
+  as well, and it must agree with the offset that the display shows later.
+* Each row pair is timed in core clocks from the issue of its first block
+  column in ``ssd_path`` (``issue`` with ``in_pair`` low) to its last column
+  at the ``ssd_path`` output (``out_pair_end``). The same probes give the
+  output run of each pair and the spacing of pair issues.
+* The completion time of a mask is the end of the write burst of its last
+  row on the mask SDRAM, in input line times after the end of the last
+  active line of its frame.
+
+The test fails when a mask differs from the model in memory or on the
+output link, when B or C is not compared in both places, when a mask
+completes more than 64 lines after its frame, when a frame does not give
+540 pairs in order with output runs of 1920 clocks, when an overrun or late
+flag of the pixel path rises, on any bad line, loss, damaged frame or
+display underflow, and when a figure is missing. The figures are printed as
+``FIGURE`` lines, and the script fails again if one of them is absent.
+
+Result
+~~~~~~
+
+We ran ``make full-frame`` on 2f947d0 with no uncommitted change in
+``rtl/``. It passed in 9.4 minutes of wall time (1.9 for the build, 83 ms
+simulated at 193 us/s). Relock came at link frame 1, so A, B, C and D are
+link frames 1 to 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - B
+     - C
+     - D
+   * - core clocks per pair, mean and maximum
+     - 1950, 1950
+     - 1950, 1950
+     - 1950, 1950
+     - not timed
+   * - spacing of pair issues, least and mean
+     - 1920, 2654.2
+     - 1920, 2654.2
+     - 1920, 2654.2
+     - not timed
+   * - mask complete after the last line of its frame
+     - 20.61 lines
+     - 20.61 lines
+     - 20.61 lines
+     - 20.61 lines
+   * - pixels that differ in the mask SDRAM
+     - 0 (all-clear)
+     - 0
+     - 0
+     - 0
+   * - pixels that differ on the output link
+     - not refined
+     - 0
+     - 0
+     - not sent before the end
+
+A pair takes 1920 clocks plus a fill of 30. The next pair is issued while
+the fill drains, so the last pairs of a frame are issued 1920 clocks apart.
+Over a frame the pairs follow the input at 2654 clocks on average, so the
+path is busy 72% of the time, the duty expected at 1080p60. Every mask completed
+20.61 lines after its frame, 24 lines inside the working deadline of 45, and
+``MASK_LATENCY`` and ``MASK_LATENCY_MAX`` read 21. The refined masks have
+about 1.82 million non-zero pixels of 2,073,600.
+
+With a copy of ``expected_masks.py`` that changed one pixel of B's mask, an
+earlier build of the bench reported that pixel (frame 2, row 700, column
+1234) in memory and on the output link, and the test failed.
+
+The run leaves these cases out:
+
+* It drives a clean link with no stall, error or clock drift, and one seed.
+* The display runs at one fixed phase against the input, and no other
+  phase is tried at full length.
+* D is compared in memory only, because the run ends before it is sent.
+* The back end of the pixel path is not timed per pair. It follows
+  ``ssd_path`` without stalls, and its overflow and late flags stayed low.
+
 Unit bench of ssd_path
 ----------------------
 
@@ -417,7 +521,8 @@ Limits
 ------
 
 * Refined masks are compared with the model in ``steady_state``,
-  ``single_bit_errors`` and ``spi_mid_frame`` only. The other tests check
+  ``single_bit_errors`` and ``spi_mid_frame`` only, and at full length in
+  ``full_frame``. The other tests check
   that unrefined frames are all-clear and that TAG order holds, because after
   every loss the model chain would have to be restarted at a relock frame
   that the test would first have to find.

@@ -15,18 +15,20 @@ design=${DESIGN_FILES:-$(grep -v '^[[:space:]]*\(#\|//\|$\)' flow/files.f 2>/dev
 flags="--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-assign fast --x-initial unique -Itests/top"
 
 build() {
-    local bench=$1 log="$out/build_$1.log"
-    shift
+    local bench=$1 top=$2 log="$out/build_$1.log"
+    shift 2
     # shellcheck disable=SC2086
-    timeout 1800 verilator $flags --top-module "$bench" --Mdir "$out/obj_$bench" -o "$bench" "$@" > "$log" 2>&1
+    timeout 1800 verilator $flags --top-module "$top" --Mdir "$out/obj_$bench" -o "$bench" "$@" > "$log" 2>&1
 }
 
 # TEST LIST
+# CI runs tests.txt. The full-length run has its own list (full_frame.txt).
+list=${TEST_LIST:-tests/top/tests.txt}
 declare -a names benches limits timeouts
 while read -r name bench limit_ms timeout_s; do
     case "$name" in ''|\#*) continue ;; esac
     names+=("$name"); benches+=("$bench"); limits+=("$limit_ms"); timeouts+=("$timeout_s")
-done < tests/top/tests.txt
+done < "$list"
 
 selected=("$@")
 [ ${#selected[@]} -eq 0 ] && selected=("${names[@]}")
@@ -40,9 +42,12 @@ for index in "${!names[@]}"; do
         [ -n "${built[$bench]:-}" ] && continue
         # shellcheck disable=SC2086
         case "$bench" in
-            tb_core) [ -n "$design" ] && build tb_core $design $models $bench_sources tests/top/tb_core.sv ;;
-            tb_top)  [ -n "$design" ] && build tb_top $design $models $bench_sources tests/top/tb_top.sv ;;
-            tb_self) build tb_self $bench_sources tests/top/tb_self.sv ;;
+            tb_core) [ -n "$design" ] && build tb_core tb_core $design $models $bench_sources tests/top/tb_core.sv ;;
+            tb_core_1080)
+                [ -n "$design" ] && build tb_core_1080 tb_core -GFRAME_HEIGHT=1080 -GFRAME_BLANK=45 \
+                    $design $models $bench_sources tests/top/tb_core.sv ;;
+            tb_top)  [ -n "$design" ] && build tb_top tb_top $design $models $bench_sources tests/top/tb_top.sv ;;
+            tb_self) build tb_self tb_self $bench_sources tests/top/tb_self.sv ;;
             *)       false ;;
         esac
         if [ $? -eq 0 ]; then built[$bench]=ok; else built[$bench]=failed; fi
@@ -88,11 +93,11 @@ done > "$out/queue.txt"
 
 : > "$out/results.txt"
 for wanted in "${selected[@]}"; do
-    grep -q "^$wanted	" "$out/queue.txt" || echo "FAIL $wanted: not in tests/top/tests.txt" | tee -a "$out/results.txt"
+    grep -q "^$wanted	" "$out/queue.txt" || echo "FAIL $wanted: not in $list" | tee -a "$out/results.txt"
 done
 
 # shellcheck disable=SC2016
-xargs -P "$jobs" -L 1 bash -c 'run_one "$0" "$1" "$2" "$3" "$4"' < <(tr '\t' ' ' < "$out/queue.txt") \
+xargs -r -P "$jobs" -L 1 bash -c 'run_one "$0" "$1" "$2" "$3" "$4"' < <(tr '\t' ' ' < "$out/queue.txt") \
     | tee -a "$out/results.txt"
 
 passed=$(grep -c '^PASS' "$out/results.txt")

@@ -166,7 +166,7 @@ module tb_core #(
     spi_master spi (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
 
     logic display_underflow_probe = 1'b0;
-    out_link_monitor #(.MAX_WIDTH(FRAME_WIDTH), .MAX_HEIGHT(64)) monitor (
+    out_link_monitor #(.MAX_WIDTH(FRAME_WIDTH), .MAX_HEIGHT(FRAME_HEIGHT > 64 ? FRAME_HEIGHT : 64)) monitor (
         .clk(disp_clk), .word(tx_word), .underflow(display_underflow_probe)
     );
 
@@ -208,6 +208,8 @@ module tb_core #(
         end
     endtask
 
+    localparam bit RESET_TIMING = FRAME_HEIGHT == 1080 && FRAME_BLANK == 45;
+
     task automatic power_up();
         logic [15:0] value;
 
@@ -226,9 +228,12 @@ module tb_core #(
 
         // The receive and display PLLs lock after the registers are written,
         // so the display starts with the short timing and the first
-        // alignment uses the short height.
-        write_frame_registers();
-        spi.write(COMMAND, RELOCK);
+        // alignment uses the short height. At 1080p60 the reset values
+        // already hold, and nothing is written.
+        if (!RESET_TIMING) begin
+            write_frame_registers();
+            spi.write(COMMAND, RELOCK);
+        end
         expect_display_timing(frame_height, frame_total);
         monitor.expect_mode = 1;
         monitor.start();

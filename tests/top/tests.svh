@@ -785,6 +785,202 @@
         check(monitor.underflows == 0, $sformatf("display FIFO starved %0d times", monitor.underflows));
     endtask
 
+    // FULL-LENGTH FRAMES
+    // Masks read back from the mask SDRAM model after each completion. Row y
+    // of buffer k is page 1088 k + y (bank q mod 4, row q div 4), 8 pixels a
+    // word with pixel 0 in bits 3:0. An invalid mask must be all-clear.
+    int memory_check_from = -1;
+    int memory_mismatches [int];
+
+    task automatic check_mask_in_memory(input int completion);
+        int frame, buffer, page, slot, pixel, mismatches;
+        logic [31:0] word;
+        logic [3:0] expected;
+        bit valid;
+
+        frame = frame_of_completion(completion);
+        if (memory_check_from < 0 || frame < memory_check_from || !model_valid.exists(frame)) return;
+        valid = model_valid[frame] != 0;
+        if (valid && model_loaded < frame) begin
+            check(0, $sformatf("mask of frame %0d complete before its model mask was loaded", frame));
+            return;
+        end
+
+        buffer = memory_mask.completion_buffer[completion];
+        slot = frame % monitor.SLOTS;
+        mismatches = 0;
+        for (int row = 0; row < frame_height; row++) begin
+            page = 1088 * buffer + row;
+            for (int column = 0; column < FRAME_WIDTH / 8; column++) begin
+                word = memory_mask_chip.fetch(memory_mask_chip.address_of(page % 4, page / 4, column));
+                for (int index = 0; index < 8; index++) begin
+                    pixel = 8 * column + index;
+                    expected = valid ? monitor.expected[slot][row * monitor.mask_width + pixel] : 4'h0;
+                    if (word[4 * index +: 4] !== expected) begin
+                        if (mismatches < 10)
+                            note($sformatf("MISMATCH frame=%0d row=%0d column=%0d memory=%h model=%h",
+                                           frame, row, pixel, word[4 * index +: 4], expected));
+                        mismatches++;
+                    end
+                end
+            end
+        end
+        memory_mismatches[frame] = mismatches;
+        note($sformatf("FIGURE mask frame=%0d valid=%0d buffer=%0d memory_mismatches=%0d",
+                       frame, valid, buffer, mismatches));
+        check(mismatches == 0, $sformatf("mask of frame %0d in the mask SDRAM differs from the model in %0d pixels",
+                                         frame, mismatches));
+    endtask
+
+    initial forever begin
+        @(memory_mask.completions);
+        if (memory_check_from >= 0) check_mask_in_memory(memory_mask.completions - 1);
+    end
+
+    // Lines from the end of the last active line of a completion's frame.
+    function automatic real completion_lines(input int completion);
+        int frame;
+        frame = frame_of_completion(completion);
+        if (frame < 0) return -1.0;
+        return lines_between(act_fs_time[frame], memory_mask.completion_time[completion]) - frame_height;
+    endfunction
+
+    // A full-length frame sequence at the registers' reset values, from
+    // relock frame A through the refined masks of B and C.
+    task automatic test_full_frame();
+        logic [15:0] frames_in, masks_written, latency, latency_max, bad_lines, losses, damaged, underflows;
+        realtime relock_time, last_completion, seen;
+        int tag_offset, learned, first, last, frame, shown, pairs, clocks_max, completed;
+        int output_frames [int];
+        int output_mismatches [int];
+        longint clocks_sum;
+        real lines, worst_lines;
+
+        check(RESET_TIMING, "full_frame needs the bench built with FRAME_HEIGHT 1080 and FRAME_BLANK 45");
+        if (!RESET_TIMING) return;
+        watch_pairs = 1;
+        power_up();
+        wait_relock(0.0, 3.0 * frame_total, relock_time);
+        if (relock_time < 0) return;
+        relock_frame = frame_of_time(relock_time);
+        first = relock_frame + 1;
+        last = relock_frame + 2;
+
+        // The TAG offset comes from the core's frame number, so that the
+        // display frame showing B is compared as well.
+        wait_link_line(relock_frame, 8);
+        tag_offset = (core_frame_number() - relock_frame) & 3;
+        note($sformatf("relock at frame %0d (%0.3f ms), TAG offset %0d", relock_frame, relock_time / 1.0e6, tag_offset));
+        make_model_masks(relock_frame, relock_frame + 4, "");
+        follow_model_masks(tag_offset);
+        memory_check_from = relock_frame;
+
+        // Masks of A, B and C complete in memory.
+        while (memory_mask.completions_after(relock_time) < 3 && $realtime - relock_time < 4.0 * frame_total * LINE_NS)
+            #(LINE_NS);
+        last_completion = memory_mask.nth_completion_after(relock_time, 3);
+        check(last_completion > 0, $sformatf("%0d masks complete within four frames of relock, expected 3",
+                                             memory_mask.completions_after(relock_time)));
+        if (last_completion < 0) return;
+
+        // The display takes C at its next frame start and sends it over the
+        // following frame.
+        wait_refined_after(last_completion, 2.0 * frame_total + 8.0, seen);
+        check(seen > 0, "no refined display frame claimed after the mask of C completed");
+
+        read_register(FRAMES_IN, frames_in);
+        read_register(MASKS_WRITTEN, masks_written);
+        read_register(MASK_LATENCY, latency);
+        read_register(MASK_LATENCY_MAX, latency_max);
+        read_register(BAD_LINES, bad_lines);
+        read_register(LOSSES, losses);
+        read_register(DAMAGED_FRAMES, damaged);
+        read_register(DISP_UNDERFLOWS, underflows);
+        check(bad_lines == 0 && losses == 0 && damaged == 0 && underflows == 0,
+              $sformatf("BAD_LINES %0d, LOSSES %0d, DAMAGED_FRAMES %0d, DISP_UNDERFLOWS %0d",
+                        bad_lines, losses, damaged, underflows));
+        note($sformatf("FIGURE registers FRAMES_IN=%0d MASKS_WRITTEN=%0d MASK_LATENCY=%0d MASK_LATENCY_MAX=%0d",
+                       frames_in, masks_written, latency, latency_max));
+
+        // completion times
+        completed = 0;
+        worst_lines = -1.0;
+        for (int index = 0; index < memory_mask.completions && index < memory_mask.MAX_EVENTS; index++) begin
+            if (memory_mask.completion_time[index] <= relock_time) continue;
+            frame = frame_of_completion(index);
+            lines = completion_lines(index);
+            note($sformatf("FIGURE completion frame=%0d lines=%0.2f valid=%0d",
+                           frame, lines, model_valid.exists(frame) ? model_valid[frame] : -1));
+            check(frame >= 0 && lines >= 0.0 && lines <= 64.0,
+                  $sformatf("mask of frame %0d complete %0.2f lines after its last line, limit 64", frame, lines));
+            if (frame >= first && frame <= last) completed++;
+            if (lines > worst_lines) worst_lines = lines;
+        end
+        check(completed == last - first + 1, $sformatf("%0d of the masks of frames %0d to %0d completed",
+                                                       completed, first, last));
+        check(worst_lines >= 0.0, "mask completion time not measured");
+        lines = completion_lines(memory_mask.completions - 1);
+        check(real'(latency) >= lines - 1.0 && real'(latency) <= lines + 1.0,
+              $sformatf("MASK_LATENCY %0d lines, the mask SDRAM shows %0.2f", latency, lines));
+
+        // masks in memory and on the output link
+        for (frame = first; frame <= last; frame++) begin
+            check(model_valid.exists(frame) && model_valid[frame] != 0,
+                  $sformatf("the model calls the mask of frame %0d invalid", frame));
+            check(memory_mismatches.exists(frame), $sformatf("mask of frame %0d not read back from memory", frame));
+            output_frames[frame] = 0;
+            output_mismatches[frame] = 0;
+        end
+        learned = learn_tag_offset($realtime);
+        check(learned == tag_offset, $sformatf("TAG offset %0d from the core frame number, %0d from the display",
+                                               tag_offset, learned));
+        for (int index = 0; index < monitor.frames && index < monitor.MAX_FRAMES; index++) begin
+            if (monitor.log_time[index] <= relock_time || !monitor.log_refined[index]) continue;
+            shown = shown_frame(index, tag_offset);
+            if (!output_frames.exists(shown)) continue;
+            output_frames[shown]++;
+            output_mismatches[shown] += monitor.log_mismatches[index];
+        end
+        for (frame = first; frame <= last; frame++) begin
+            note($sformatf("FIGURE output frame=%0d display_frames=%0d mismatches=%0d",
+                           frame, output_frames[frame], output_mismatches[frame]));
+            check(output_frames[frame] > 0, $sformatf("mask of frame %0d never sent refined on the output link", frame));
+            check(output_mismatches[frame] == 0,
+                  $sformatf("mask of frame %0d differs from the model on the output link", frame));
+        end
+
+        // row pairs
+        pairs = 0;
+        clocks_sum = 0;
+        clocks_max = -1;
+        for (frame = relock_frame; frame <= last; frame++) begin
+            if (!pair_count.exists(frame)) begin
+                check(0, $sformatf("no row pair of frame %0d seen at the ssd_path output", frame));
+                continue;
+            end
+            note($sformatf("FIGURE pairs frame=%0d count=%0d clocks_mean=%0.1f clocks_max=%0d run_min=%0d run_max=%0d spacing_min=%0d spacing_mean=%0.1f",
+                           frame, pair_count[frame], real'(pair_clocks_sum[frame]) / pair_count[frame],
+                           pair_clocks_max[frame], pair_run_min[frame], pair_run_max[frame],
+                           pair_spacing_min.exists(frame) ? pair_spacing_min[frame] : -1,
+                           pair_spacing_count.exists(frame)
+                               ? real'(pair_spacing_sum[frame]) / pair_spacing_count[frame] : -1.0));
+            check(pair_count[frame] == frame_height / 2 && pair_order_errors[frame] == 0,
+                  $sformatf("frame %0d: %0d row pairs, %0d out of order, expected %0d in order", frame,
+                            pair_count[frame], pair_order_errors[frame], frame_height / 2));
+            check(pair_run_min[frame] == FRAME_WIDTH && pair_run_max[frame] == FRAME_WIDTH,
+                  $sformatf("frame %0d: pair output runs of %0d to %0d clocks, expected %0d", frame,
+                            pair_run_min[frame], pair_run_max[frame], FRAME_WIDTH));
+            pairs += pair_count[frame];
+            clocks_sum += pair_clocks_sum[frame];
+            if (pair_clocks_max[frame] > clocks_max) clocks_max = pair_clocks_max[frame];
+        end
+        check(pairs > 0, "core clocks per row pair not measured");
+        if (pairs > 0)
+            note($sformatf("FIGURE pairs frame=all count=%0d clocks_mean=%0.1f clocks_max=%0d",
+                           pairs, real'(clocks_sum) / pairs, clocks_max));
+        check(path_flag_clocks == 0, $sformatf("pixel path overrun or late flags high for %0d clocks", path_flag_clocks));
+    endtask
+
     // HISTORY
     // Printed when a test fails: display frames and mask completions in
     // time order.
@@ -828,6 +1024,7 @@
             "spi_mid_frame": test_spi_mid_frame();
             "display_sweep": test_display_sweep();
             "steady_state": test_steady_state();
+            "full_frame": test_full_frame();
             default: check(0, $sformatf("unknown test '%s'", name));
         endcase
     endtask
