@@ -18,8 +18,8 @@ Targets
      - Runs
      - Output under ``$(BUILD)``
    * - ``synth``
-     - yosys on ``flow/synth.tcl``, then a utilization summary against the
-       device
+     - yosys on ``flow/synth.tcl``, a utilization summary against the
+       device, and ``flow/check_local_resets.py``
      - ``synth/brachiopod_top.json``, ``synth/stat.json``, ``synth/synth.log``
    * - ``pnr``
      - nextpnr-ecp5 with the pin file, ``SEED`` and ``PLACER``, then a table
@@ -75,6 +75,18 @@ Targets
    * - ``CROSSING_OPTIONS``
      - none
      - extra options for the crossing check
+   * - ``LOCAL_RESETS``
+     - 15
+     - fewest local reset registers that synthesis must keep
+
+Every async FIFO and the memory system take their domain resets through
+local registers (``reset_local``), so that no logic path starts at one reset
+register on the far side of the die. Yosys would merge these registers, which
+all share a clock and an input, into one per domain. ``flow/synth.tcl`` marks
+them as kept before synthesis, and ``flow/check_local_resets.py`` fails the
+``synth`` target when two of them share a register or fewer than
+``LOCAL_RESETS`` are found. It failed on the netlist of 2f947d0, where the
+keep did not reach the three memory reset copies.
 
 The run never uses ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``,
 so nextpnr fails on a missed clock and on a port without a site. A failed

@@ -32,8 +32,12 @@ $(BUILD)/synth/stamp: FORCE
 $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/stamp
 	TOP=$(TOP) FILES=$(FILES) OUT=$(@D) timeout $(TIMEOUT) yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
+# Six async FIFOs with two local resets each, and three memory reset copies.
+LOCAL_RESETS ?= 15
+
 synth: $(BUILD)/synth/$(TOP).json
 	python3 flow/utilization.py $(BUILD)/synth/stat.json
+	python3 flow/check_local_resets.py $(BUILD)/synth/$(TOP).json --top $(TOP) --least $(LOCAL_RESETS)
 
 # PLACE AND ROUTE
 PNR = $(BUILD)/pnr
@@ -80,6 +84,7 @@ $(BUILD)/seed-%/report.json: $(BUILD)/seed-%/stamp
 	mv $@.next $@
 
 seeds: $(BUILD)/synth/$(TOP).json
+	python3 flow/check_local_resets.py $< --top $(TOP) --least $(LOCAL_RESETS)
 	-$(MAKE) -f $(FLOW_MK) -k -j$(SEED_JOBS) BUILD=$(BUILD) TOP=$(TOP) FILES=$(FILES) \
 		LPF=$(LPF) PLACER=$(PLACER) $(SEED_REPORTS)
 	python3 flow/timing_summary.py $(foreach seed,$(SEEDS),$(BUILD)/seed-$(seed))

@@ -13,7 +13,7 @@ yosys read_slang -v $cells -v flow/io_cells.v -f $::env(FILES) --top $top
 # otherwise fold them into one register per domain that drives logic across
 # the die.
 yosys proc
-yosys setattr -set keep 1 w:*reset_local %ci1:+\$dff,\$adff\[Q\]
+yosys setattr -set keep 1 w:*reset_local %ci1:+\$dff,\$adff,\$aldff\[Q\]
 
 # SYNTHESIZE
 yosys synth_ecp5 -top $top -json $out/$top.json

@@ -123,3 +123,54 @@ still takes the pop. The fix that follows is a registered accept on the row
 writer's side, so that no handshake spans the two modules, together with a
 placement region for each memory channel beside its pins. The crossing
 check passed on 1bc14dd after the lane status registers were added.
+
+## Run 6: write stage in the row writers, seeds 1 to 3
+
+Working tree on a547c05 with the first form of the four-word write stage in
+`row_writer` and the FIFO local resets kept apart in synthesis. That form
+added the stage count to the FIFO level before the first register, which
+2f947d0 moved behind it.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| core_clk | 90.00 | 91.15 | 97.44 | 98.88 |
+| mem_clk | 133.35 | 123.26 (FAIL) | 116.62 (FAIL) | 115.49 (FAIL) |
+| rx_sclk | 74.25 | 108.06 | 114.25 | 110.55 |
+| disp_clk | 74.25 | 119.90 | 115.54 | 112.32 |
+
+The FIFO, sequencer and row writer loop is gone from the reports. Seed 1 now
+ends in the mask buffer manager's command logic (8.11 ns, 6.62 of it
+routing), and seeds 2 and 3 start at the single `mem_reset` register at
+(62,83) and (69,84) and cross the die (4.74 and 4.88 ns) into the claim
+crossing and the managers:
+
+    Info:   clk-to-q  0.40  0.40 Source core.mem_reset_TRELLIS_FF_Q.Q
+    Info:    routing  4.74  5.14 Net core.mem_reset (62,83) -> (95,13)
+    Info: 1.51 ns logic, 7.06 ns routing
+
+Fixes that followed: the buffer manager's retention sweep reads the
+registered table (178c2f4), and the memory system takes its reset through
+three registered copies, one each for the control, the luma channel and the
+mask channel (2f947d0).
+
+## Run 7: reset copies, seeds 1 to 3
+
+Netlist of 2f947d0.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| core_clk | 90.00 | 110.71 | 100.75 | 94.32 |
+| mem_clk | 133.35 | 114.56 (FAIL) | 119.09 (FAIL) | 122.44 (FAIL) |
+| rx_sclk | 74.25 | 106.78 | 129.23 | 134.73 |
+| disp_clk | 74.25 | 110.56 | 107.11 | 115.92 |
+
+Every worst memory-clock path still starts at one reset register:
+
+    Info:   clk-to-q  0.40  0.40 Source core.memories.memory_resets.copy[2].reset_local_TRELLIS_FF_Q.Q
+    Info:    routing  4.92  5.32 Net core.memories.reset_control (70,84) -> (30,19)
+
+Yosys had merged the three copies into one, because `read_slang` makes
+asynchronously reset registers as `$aldff` cells and the keep attribute in
+`flow/synth.tcl` was set only on `$dff` and `$adff` cells. The selection
+now includes `$aldff`, and `flow/check_local_resets.py` fails synthesis
+when two local reset nets share a register. It fails on this netlist.
