@@ -86,7 +86,12 @@ frame start. The log keeps, for every display frame, the time of the frame
 start that claimed its buffer, TAG, REFINED and the mask mismatches.
 
 Every core-level test runs the monitor in its model mode. A frame sent with
-REFINED 0 must be all-clear. A refined frame is compared pixel for pixel with
+REFINED 0 must be all-clear, or match the expected mask of its TAG up to a
+cut at the start of a mask word and be all-clear from there to its end, as
+a frame that underflowed is (Display output, Underflow). The monitor takes
+the earliest cut that fits, logs its line and pixel, and counts such frames
+apart. A frame with a cut whose TAG has no loaded mask is logged as not
+compared. A refined frame is compared pixel for pixel with
 the model's mask of the frame that its TAG names, where the test has loaded
 one, and a TAG whose mask the model calls invalid must not come refined. TAG
 steps are judged only between two refined frames in a row, because modulo 4
@@ -289,11 +294,15 @@ Self tests
 Three tests in ``tests/top/tb_self.sv`` show that the bench's own checks fail
 on bad input. They need no design.
 
-* ``monitor_faults`` feeds the monitor a clean source and seven sources with
-  one planted fault each (a non-zero all-clear mask, a late HS, a TAG that
-  steps back, a TAG change inside a frame, one wrong pixel against an
-  expected mask, mask bits outside DE, a V_TOTAL change one frame late).
-  The clean one must pass and every other must be caught.
+* ``monitor_faults`` feeds the monitor a clean source, two clean frames cut
+  short by an underflow (with and without an expected mask), and thirteen
+  sources with one planted fault each (a non-zero all-clear mask, a late HS,
+  a TAG that steps back, a TAG change inside a frame, one wrong pixel
+  against an expected mask, mask bits outside DE, a V_TOTAL change one frame
+  late, and, in a frame cut short, a wrong pixel before the cut, a non-zero
+  pixel after it, a cut inside a mask word, a whole mask, a TAG whose mask is
+  invalid and a TAG that steps back). The clean ones must pass and every
+  other must be caught.
 * ``word_model`` checks the lane offsets, the ALIGNWD steps and wraps, a
   clean eye in the middle of the bit, disturbed words at a bit edge, and a
   whole-bit move after 77 taps.

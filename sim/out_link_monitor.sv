@@ -24,9 +24,11 @@ module out_link_monitor #(
 
     // EXPECTED MASKS
     // Mode 0 expects a zero mask everywhere. Mode 1 compares every refined
-    // frame with the slot that slot_of_tag names for its TAG, and expects
-    // zero in frames that are not refined. A slot of -1 leaves a refined
-    // frame unchecked, and -2 means that no refined frame may carry the TAG.
+    // frame with the slot that slot_of_tag names for its TAG. A frame sent
+    // with REFINED 0 must be zero, or match that slot up to a cut at a mask
+    // word and be zero from there on, as after an underflow or a memory
+    // reset. A slot of -1 leaves the frame unchecked, and -2 means that no
+    // frame with mask pixels may carry the TAG.
     int expect_mode = 0;
     int mask_width = MAX_WIDTH;             // row stride of the expected files
     int slot_of_tag [4] = '{-1, -1, -1, -1};
@@ -45,6 +47,8 @@ module out_link_monitor #(
     logic [2:0] frame_flags = '0;           // {REFINED, TAG} held since the frame start
     bit flags_known = 0;
     int frame_nonzero = 0;
+    int last_nonzero_row = -1;              // last non-zero pixel of the frame in raster order
+    int last_nonzero_column = -1;
 
     // RESULTS
     int errors = 0;
@@ -54,11 +58,13 @@ module out_link_monitor #(
     int order_errors = 0;
     int frames = 0;                         // display frames completed and logged
     int refined_frames = 0;
+    int cut_frames = 0;                     // REFINED 0 with mask pixels before a cut
+    int compared_frames = 0;                // compared with an expected mask
     int repeats = 0;
     int skips = 0;
     int resyncs = 0;
     int underflows = 0;
-    int last_refined_tag = -1;              // TAG of the frame before, if that frame was refined
+    int last_shown_tag = -1;                // TAG of the frame before, if that frame read its buffer
     realtime sync_time = 0;
     realtime start_time = 0;
     int start_to_sync_clocks = 0;           // clocks from start() to the first DE after it
@@ -72,6 +78,8 @@ module out_link_monitor #(
     bit      log_refined [MAX_FRAMES];
     int      log_mismatches [MAX_FRAMES];
     int      log_nonzero [MAX_FRAMES];
+    int      log_cut_row [MAX_FRAMES];      // line of the cut in a cut frame, else -1
+    bit      log_compared [MAX_FRAMES];
 
     // FIELDS
     wire [3:0] mask0    = word[3:0];
@@ -114,7 +122,7 @@ module out_link_monitor #(
 
     // Forget the TAG of the frame before, for example after a loss.
     task automatic reset_order();
-        last_refined_tag = -1;
+        last_shown_tag = -1;
     endtask
 
     task automatic clear_expected(input int slot);
@@ -145,32 +153,76 @@ module out_link_monitor #(
             $display("%t out_link_monitor: %s: %s (line %0d, clock %0d)", $realtime, kind, text, v, h);
     endfunction
 
+    function automatic void note(input string text);
+        $display("%t out_link_monitor: %s", $realtime, text);
+    endfunction
+
+    // Mismatches against an expected slot in raster order, up to but not
+    // including pixel end_column of row end_row.
+    function automatic int compare_expected(input int slot, input int end_row, input int end_column);
+        int mismatches, columns, index;
+        mismatches = 0;
+        for (int row = 0; row <= end_row && row < v_active && row < MAX_HEIGHT; row++) begin
+            columns = (row < end_row) ? 2 * h_active : end_column;
+            for (int column = 0; column < columns && column < mask_width; column++) begin
+                index = row * mask_width + column;
+                if (captured[index] != expected[slot][index]) begin
+                    if (mismatches == 0)
+                        report("mask", $sformatf("pixel %0d of row %0d is %h, expected %h (TAG %0d, REFINED %0d)",
+                                                 column, row, captured[index], expected[slot][index], tag, refined));
+                    mismatches++;
+                end
+            end
+        end
+        return mismatches;
+    endfunction
+
     // FRAME END
     // Called at a frame start with the TAG and REFINED sent there.
     function automatic void complete_frame();
-        int delta, mismatches, slot, pixels;
+        int delta, mismatches, slot, cut_row, cut_column;
+        bit compared, cut;
 
         mismatches = 0;
-        pixels = v_active * 2 * h_active;
-        if (expect_mode == 1 && refined && slot_of_tag[tag] >= 0) begin
-            slot = slot_of_tag[tag];
-            for (int row = 0; row < v_active && row < MAX_HEIGHT; row++)
-                for (int column = 0; column < 2 * h_active && column < mask_width; column++)
-                    if (captured[row * mask_width + column] != expected[slot][row * mask_width + column]) begin
-                        if (mismatches == 0)
-                            report("mask", $sformatf("pixel %0d of row %0d is %h, expected %h (TAG %0d)", column,
-                                                     row, captured[row * mask_width + column],
-                                                     expected[slot][row * mask_width + column], tag));
-                        mismatches++;
-                    end
-        end else if (expect_mode == 1 && refined && slot_of_tag[tag] == -2) begin
+        compared = 0;
+        cut = 0;
+        cut_row = -1;
+        slot = slot_of_tag[tag];
+        if (expect_mode == 1 && refined && slot >= 0) begin
+            mismatches = compare_expected(slot, v_active, 0);
+            compared = 1;
+        end else if (expect_mode == 1 && refined && slot == -2) begin
             mismatches = 1;
             report("mask", $sformatf("refined frame with TAG %0d, whose mask is invalid", tag));
         end else if (expect_mode == 1 && !refined && frame_nonzero > 0) begin
-            mismatches = frame_nonzero;
-            report("mask", $sformatf("%0d non-zero pixel pairs in a frame sent with REFINED 0", frame_nonzero));
+            // The mask can only stop at a read clock, so the earliest cut
+            // that fits is the mask word after the last non-zero pixel. Every
+            // later cut needs the same prefix plus zeros in the mask.
+            cut = 1;
+            cut_row = last_nonzero_row;
+            cut_column = (last_nonzero_column / 8 + 1) * 8;
+            if (cut_column >= 2 * h_active) begin
+                cut_row++;
+                cut_column = 0;
+            end
+            if (cut_row >= v_active) begin
+                mismatches = frame_nonzero;
+                report("mask", $sformatf("REFINED 0 frame (TAG %0d) with mask pixels in its last word", tag));
+            end else if (slot >= 0) begin
+                mismatches = compare_expected(slot, cut_row, cut_column);
+                compared = 1;
+            end else if (slot == -2) begin
+                mismatches = frame_nonzero;
+                report("mask", $sformatf("REFINED 0 frame with mask pixels and TAG %0d, whose mask is invalid", tag));
+            end
+            note($sformatf("REFINED 0 frame with TAG %0d cut at line %0d, pixel %0d: %s", tag, cut_row, cut_column,
+                           mismatches > 0 ? $sformatf("%0d pixels wrong", mismatches)
+                           : compared ? "prefix matches the expected mask"
+                           : "no expected mask for the TAG, not compared"));
         end
         if (mismatches > 0) mask_errors++;
+        if (compared) compared_frames++;
+        if (cut) cut_frames++;
 
         if (frames < MAX_FRAMES) begin
             log_time[frames] = frame_open_time;
@@ -178,25 +230,28 @@ module out_link_monitor #(
             log_refined[frames] = refined;
             log_mismatches[frames] = mismatches;
             log_nonzero[frames] = frame_nonzero;
+            log_cut_row[frames] = cut_row;
+            log_compared[frames] = compared;
         end
         frames++;
 
-        // TAG steps are judged between two refined frames in a row only,
-        // because modulo 4 a gap of unrefined frames hides how far it moved.
-        if (refined) begin
-            refined_frames++;
-            if (last_refined_tag >= 0) begin
-                delta = (int'(tag) - last_refined_tag + 4) % 4;
+        // TAG steps are judged between two frames in a row that both read
+        // their buffer, because modulo 4 a gap of all-clear frames hides how
+        // far it moved. A cut frame read its buffer up to the cut.
+        if (refined) refined_frames++;
+        if (refined || cut) begin
+            if (last_shown_tag >= 0) begin
+                delta = (int'(tag) - last_shown_tag + 4) % 4;
                 if (delta == 0) repeats++;
                 else if (delta == 2) skips++;
                 else if (delta == 3) begin
                     order_errors++;
-                    report("tag order", $sformatf("TAG %0d follows TAG %0d", tag, last_refined_tag));
+                    report("tag order", $sformatf("TAG %0d follows TAG %0d", tag, last_shown_tag));
                 end
             end
-            last_refined_tag = int'(tag);
+            last_shown_tag = int'(tag);
         end else begin
-            last_refined_tag = -1;
+            last_shown_tag = -1;
         end
     endfunction
 
@@ -206,6 +261,8 @@ module out_link_monitor #(
         frame_flags = {refined, tag};
         flags_known = 1;
         frame_nonzero = 0;
+        last_nonzero_row = -1;
+        last_nonzero_column = -1;
     endfunction
 
     // CLOCK BY CLOCK
@@ -295,6 +352,8 @@ module out_link_monitor #(
 
         if (mask0 != 0 || mask1 != 0) begin
             frame_nonzero++;
+            last_nonzero_row = v;
+            last_nonzero_column = (mask1 != 0) ? 2 * h + 1 : 2 * h;
             if (expect_mode == 0) begin
                 mask_errors++;
                 report("mask", $sformatf("mask %h %h at pixel %0d, expected all-clear", mask1, mask0, 2 * h));
@@ -305,5 +364,15 @@ module out_link_monitor #(
             captured[v * mask_width + 2 * h + 1] = mask1;
         end
     endfunction
+
+    // SUMMARY
+    function automatic string summary();
+        return $sformatf("%0d display frames, %0d refined, %0d cut short with REFINED 0, %0d compared with an expected mask, %0d errors (timing %0d, mask %0d, flags %0d, order %0d)",
+                         frames, refined_frames, cut_frames, compared_frames, errors, timing_errors, mask_errors,
+                         flag_errors, order_errors);
+    endfunction
+
+    final
+        if (frames > 0) $display("%m: %s", summary());
 
 endmodule

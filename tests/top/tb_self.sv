@@ -17,29 +17,41 @@ module display_source #(
     int outside_mask = 0;                   // mask value sent in horizontal blanking
     int new_v_total = 0;                    // V_TOTAL taken at the start of frame `change_frame`
     int change_frame = -1;
+    int cut_frame = -1;                     // this frame sent REFINED 0, zero from cut_pixel on
+    int cut_pixel = 0;                      // in raster order
+    int stray_pixel = -1;                   // keeps mask_value after the cut
+    int cut_tag_step = 1;                   // TAG step at the end of the cut frame
 
     int h = 0, v = V_ACTIVE, frame = 0, v_total = V_TOTAL;
     logic [1:0] tag = 0;
+    bit refined = 1;
 
     always @(posedge clk) begin
         logic [3:0] m0, m1;
         bit de, hs, vs;
+        int pixel;
         de = h < H_ACTIVE && v < V_ACTIVE;
+        pixel = v * 2 * H_ACTIVE + 2 * h;
         hs = (frame == 2 && v == late_hs_line) ? (h >= H_SYNC_START + 1 && h < H_SYNC_END + 1)
                                                : (h >= H_SYNC_START && h < H_SYNC_END);
         vs = v >= V_SYNC_START && v < V_SYNC_END;
         m0 = de ? 4'(mask_value) : 4'(outside_mask);
         m1 = de ? 4'(mask_value) : 4'(outside_mask);
         if (de && frame == 2 && v == 0 && 2 * h == wrong_pixel) m0 = m0 + 1;
+        if (de && frame == cut_frame && pixel >= cut_pixel) begin
+            m0 = (pixel == stray_pixel) ? 4'(mask_value) : 4'h0;
+            m1 = 4'h0;
+        end
         if (frame == 2 && v == 1 && h == tag_change_clock) tag = tag + 1;
-        word <= {1'b1, tag, vs, hs, de, m1, m0};
+        word <= {refined, tag, vs, hs, de, m1, m0};
 
         if (h == H_TOTAL - 1) begin
             h = 0;
             v = (v == v_total - 1) ? 0 : v + 1;
             if (v == V_ACTIVE) begin
+                refined = frame != cut_frame;
+                tag = tag + 2'(frame == cut_frame ? cut_tag_step : tag_step);
                 frame++;
-                tag = tag + 2'(tag_step);
                 if (frame == change_frame) v_total = new_v_total;
             end
         end else begin
@@ -68,7 +80,7 @@ module tb_self;
     // MONITOR CASES
     // Case 0 is clean, every other case carries one fault that its monitor
     // must count.
-    localparam int CASES = 8;
+    localparam int CASES = 16;
     logic [13:0] words [CASES];
 
     for (genvar c = 0; c < CASES; c++) begin : cases
@@ -89,6 +101,14 @@ module tb_self;
         cases[5].monitor.set_timing(40, 16, 20, 24, 10, 4, 6, 8);
         cases[6].monitor.set_timing(40, 16, 20, 24, 10, 4, 6, 8);
         cases[7].monitor.set_timing(40, 16, 20, 24, 10, 4, 6, 8);
+        cases[8].monitor.set_timing(40, 16, 20, 24, 10, 4, 6, 8);
+        cases[9].monitor.set_timing(40, 16, 20, 24, 10, 4, 6, 8);
+        cases[10].monitor.set_timing(40, 16, 20, 24, 10, 4, 6, 8);
+        cases[11].monitor.set_timing(40, 16, 20, 24, 10, 4, 6, 8);
+        cases[12].monitor.set_timing(40, 16, 20, 24, 10, 4, 6, 8);
+        cases[13].monitor.set_timing(40, 16, 20, 24, 10, 4, 6, 8);
+        cases[14].monitor.set_timing(40, 16, 20, 24, 10, 4, 6, 8);
+        cases[15].monitor.set_timing(40, 16, 20, 24, 10, 4, 6, 8);
 
         // case 1: non-zero mask where all-clear is expected
         cases[1].source.mask_value = 3;
@@ -116,8 +136,59 @@ module tb_self;
         cases[7].source.change_frame = 3;
         cases[7].monitor.set_timing_next_frame(40, 16, 20, 24, 12, 4, 6, 8);
 
+        // Cases 8 to 15 send frame 2 with REFINED 0 and a zero mask from a
+        // cut on, against the expected mask of case 5. Case 8 cuts at pixel
+        // 8 of line 1 and is clean, 9 to 15 each add one fault.
+        cases[8].source.cut_frame = 2;
+        cases[8].source.cut_pixel = 40;
+        // case 9: one pixel wrong before the cut
+        cases[9].source.cut_frame = 2;
+        cases[9].source.cut_pixel = 40;
+        cases[9].source.wrong_pixel = 6;
+        // case 10: one pixel left non-zero after the cut
+        cases[10].source.cut_frame = 2;
+        cases[10].source.cut_pixel = 40;
+        cases[10].source.stray_pixel = 80;
+        // case 11: cut inside a mask word
+        cases[11].source.cut_frame = 2;
+        cases[11].source.cut_pixel = 44;
+        // case 12: the whole mask sent with REFINED 0
+        cases[12].source.cut_frame = 2;
+        cases[12].source.cut_pixel = 4 * 32;
+        // case 13: clean, but no expected mask for any TAG
+        cases[13].source.cut_frame = 2;
+        cases[13].source.cut_pixel = 40;
+        // case 14: the TAG of the cut frame names an invalid mask
+        cases[14].source.cut_frame = 2;
+        cases[14].source.cut_pixel = 40;
+        // case 15: the cut frame TAG steps back
+        cases[15].source.cut_frame = 2;
+        cases[15].source.cut_pixel = 40;
+        cases[15].source.cut_tag_step = 3;
+
+        cases[8].source.mask_value = 5;  cases[9].source.mask_value = 5;  cases[10].source.mask_value = 5;
+        cases[11].source.mask_value = 5; cases[12].source.mask_value = 5; cases[13].source.mask_value = 5;
+        cases[14].source.mask_value = 5; cases[15].source.mask_value = 5;
+        cases[8].monitor.mask_width = 32;  cases[9].monitor.mask_width = 32;  cases[10].monitor.mask_width = 32;
+        cases[11].monitor.mask_width = 32; cases[12].monitor.mask_width = 32; cases[13].monitor.mask_width = 32;
+        cases[14].monitor.mask_width = 32; cases[15].monitor.mask_width = 32;
+        cases[8].monitor.load_expected(0, path);  cases[9].monitor.load_expected(0, path);
+        cases[10].monitor.load_expected(0, path); cases[11].monitor.load_expected(0, path);
+        cases[12].monitor.load_expected(0, path); cases[14].monitor.load_expected(0, path);
+        cases[15].monitor.load_expected(0, path);
+        cases[8].monitor.slot_of_tag = '{0, 0, 0, 0};  cases[9].monitor.slot_of_tag = '{0, 0, 0, 0};
+        cases[10].monitor.slot_of_tag = '{0, 0, 0, 0}; cases[11].monitor.slot_of_tag = '{0, 0, 0, 0};
+        cases[12].monitor.slot_of_tag = '{0, 0, 0, 0}; cases[15].monitor.slot_of_tag = '{0, 0, 0, 0};
+        // frame 2 ends with TAG 3
+        cases[14].monitor.slot_of_tag = '{0, 0, 0, -2};
+        cases[8].monitor.expect_mode = 1;  cases[9].monitor.expect_mode = 1;  cases[10].monitor.expect_mode = 1;
+        cases[11].monitor.expect_mode = 1; cases[12].monitor.expect_mode = 1; cases[13].monitor.expect_mode = 1;
+        cases[14].monitor.expect_mode = 1; cases[15].monitor.expect_mode = 1;
+
         cases[0].monitor.start(); cases[1].monitor.start(); cases[2].monitor.start(); cases[3].monitor.start();
         cases[4].monitor.start(); cases[5].monitor.start(); cases[6].monitor.start(); cases[7].monitor.start();
+        cases[8].monitor.start(); cases[9].monitor.start(); cases[10].monitor.start(); cases[11].monitor.start();
+        cases[12].monitor.start(); cases[13].monitor.start(); cases[14].monitor.start(); cases[15].monitor.start();
         repeat (40 * 12 * 6) @(posedge clk);
 
         check(cases[0].monitor.errors == 0 && cases[0].monitor.frames >= 4 && cases[0].monitor.refined_frames >= 4,
@@ -130,6 +201,29 @@ module tb_self;
               $sformatf("one wrong pixel against the expected mask flagged %0d times", cases[5].monitor.mask_errors));
         check(cases[6].monitor.mask_errors > 0, "mask outside display enable not flagged");
         check(cases[7].monitor.timing_errors > 0, "timing change a frame late not flagged");
+
+        check(cases[8].monitor.errors == 0 && cases[8].monitor.cut_frames == 1
+              && cases[8].monitor.compared_frames == cases[8].monitor.frames && cases[8].monitor.log_cut_row[2] == 1
+              && cases[8].monitor.frames >= 4,
+              $sformatf("clean cut frame: %0d errors, %0d cut frames, %0d of %0d frames compared, cut at line %0d",
+                        cases[8].monitor.errors, cases[8].monitor.cut_frames, cases[8].monitor.compared_frames,
+                        cases[8].monitor.frames, cases[8].monitor.log_cut_row[2]));
+        check(cases[9].monitor.mask_errors == 1 && cases[9].monitor.log_mismatches[2] == 1,
+              $sformatf("a wrong pixel before the cut flagged in %0d frames", cases[9].monitor.mask_errors));
+        check(cases[10].monitor.mask_errors == 1 && cases[10].monitor.log_mismatches[2] > 0,
+              $sformatf("a pixel after the cut flagged in %0d frames", cases[10].monitor.mask_errors));
+        check(cases[11].monitor.mask_errors == 1 && cases[11].monitor.log_mismatches[2] > 0,
+              $sformatf("a cut inside a mask word flagged in %0d frames", cases[11].monitor.mask_errors));
+        check(cases[12].monitor.mask_errors == 1 && cases[12].monitor.log_mismatches[2] > 0,
+              $sformatf("a whole mask with REFINED 0 flagged in %0d frames", cases[12].monitor.mask_errors));
+        check(cases[13].monitor.errors == 0 && cases[13].monitor.cut_frames == 1
+              && cases[13].monitor.compared_frames == 0 && !cases[13].monitor.log_compared[2],
+              $sformatf("cut frame without expected masks: %0d errors, %0d cut frames, %0d compared",
+                        cases[13].monitor.errors, cases[13].monitor.cut_frames, cases[13].monitor.compared_frames));
+        check(cases[14].monitor.log_mismatches[2] > 0 && cases[14].monitor.log_cut_row[2] == 1,
+              "a cut frame whose TAG names an invalid mask not flagged");
+        check(cases[15].monitor.order_errors == 1,
+              $sformatf("a cut frame whose TAG steps back flagged %0d times", cases[15].monitor.order_errors));
     endtask
 
     // WORD MODEL

@@ -404,16 +404,45 @@ module tb_mem_system #(
     endtask
 
     // PINS IN RESET
-    always @(negedge mem_clk)
-        if (mem_reset && $time > 100)
-            if (lsd_cs_n !== 1 || msd_cs_n !== 1 || lsd_dqm !== 4'hF || msd_dqm !== 4'hF
-                || lsd_cke !== 1 || msd_cke !== 1 || dut.luma.pins.dq_drive !== 0
-                || dut.mask.pins.dq_drive !== 0)
-                fail("SDRAM pins not at NOP with DQM high and DQ released during reset");
+    // Each channel's pins are checked against the reset copy that its pin
+    // registers receive, which also covers power-up, where the copies have no
+    // asserting edge at time 0 and rise at the first clock. A second check
+    // fails if a copy is low while mem_reset is high, so a late copy is
+    // caught. Resets are sampled 1 ps before each rising edge, because a copy
+    // that rises in the time step of the edge is not seen until the next one.
+    logic luma_reset_before = 0, mask_reset_before = 0;
+    bit   luma_reset_at_edge = 0, mask_reset_at_edge = 0;
+    int   luma_reset_samples = 0, mask_reset_samples = 0;
+
+    always @(dut.luma.pins.reset) luma_reset_before <= #0.001 dut.luma.pins.reset;
+    always @(dut.mask.pins.reset) mask_reset_before <= #0.001 dut.mask.pins.reset;
+
+    always @(posedge mem_clk) begin
+        luma_reset_at_edge <= luma_reset_before;
+        mask_reset_at_edge <= mask_reset_before;
+    end
+
+    always @(negedge mem_clk) begin
+        if (mem_reset && (dut.luma.pins.reset !== 1 || dut.mask.pins.reset !== 1))
+            fail("mem_reset high but a channel's reset copy low");
+        if (luma_reset_at_edge) begin
+            luma_reset_samples++;
+            if (lsd_cs_n !== 1 || lsd_dqm !== 4'hF || lsd_cke !== 1 || dut.luma.pins.dq_drive !== 0)
+                fail($sformatf("luma SDRAM pins not at NOP with DQM high and DQ released during reset (CS_n %b, CKE %b, DQM %h)",
+                               lsd_cs_n, lsd_cke, lsd_dqm));
+        end
+        if (mask_reset_at_edge) begin
+            mask_reset_samples++;
+            if (msd_cs_n !== 1 || msd_dqm !== 4'hF || msd_cke !== 1 || dut.mask.pins.dq_drive !== 0)
+                fail($sformatf("mask SDRAM pins not at NOP with DQM high and DQ released during reset (CS_n %b, CKE %b, DQM %h)",
+                               msd_cs_n, msd_cke, msd_dqm));
+        end
+    end
 
     // SEQUENCE
     initial begin
         bit ok;
+        int luma_samples_before, mask_samples_before;
         #100;
         @(posedge mem_clk) mem_reset <= 0;
         @(posedge core_clk) core_reset <= 0;
@@ -437,6 +466,8 @@ module tb_mem_system #(
                       && dut.luma.sequencer.writing && dut.luma.sequencer.word > 100);
                 @(posedge mem_clk);
                 mem_reset <= 1;
+                luma_samples_before = luma_reset_samples;
+                mask_samples_before = mask_reset_samples;
                 memory_lost = 1;
                 luma_rules.restart();
                 mask_rules.restart();
@@ -476,6 +507,10 @@ module tb_mem_system #(
         if (skips_mem == 0 || drops_mem == 0)
             fail($sformatf("no skip or no writer drop to count (%0d, %0d)", skips_mem, drops_mem));
 
+        // mem_reset is seen at 20 rising edges
+        if (luma_reset_samples - luma_samples_before < 20 || mask_reset_samples - mask_samples_before < 20)
+            fail($sformatf("pins checked at %0d and %0d falling edges of a 20-clock reset",
+                           luma_reset_samples - luma_samples_before, mask_reset_samples - mask_samples_before));
         errors += luma_rules.errors + mask_rules.errors;
         errors += luma_chip.final_check() + mask_chip.final_check();
         if (luma_rules.initializations != 2 || mask_rules.initializations != 2)
@@ -491,6 +526,7 @@ module tb_mem_system #(
                  luma_rules.refreshes, mask_rules.refreshes, luma_rules.longest_refresh_gap,
                  mask_rules.longest_refresh_gap, min_display_level);
         $display("skips %0d, writer drops %0d, both seen in the core", skips_mem, drops_mem);
+        $display("pins checked in reset at %0d and %0d falling edges", luma_reset_samples, mask_reset_samples);
         if (errors == 0)
             $display("PASS tb_mem_system");
         else
