@@ -374,6 +374,11 @@ Memory system, core side
        ``height[10:0]``
      - ``mem_ready`` high once both SDRAMs are initialized. The quasi-static
        inputs change only during a loss
+   * - loss hold
+     - ``loss_hold``
+     - high through the receive reset hold of ``link_monitor``. Both write
+       FIFOs are reset as a unit while it is high, so a row that a loss cut
+       short is never stored
    * - skips
      - ``skip_pulse``
      - one clock per completed mask freed without a display claim

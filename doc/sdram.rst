@@ -229,11 +229,12 @@ stage pops the FIFO from a registered accept, and the sequencer takes from
 the stage's registered count, so no handshake runs from the FIFO through the
 sequencer and back in one clock. A writer counts the words of its FIFO and its
 stage together, both sampled in the same clock, so a word that moves between
-them is counted once. A flush of the FIFO (a reset of the core domain) also
-empties the stage, because the words held there belong to the flushed
-stream. During a flush the FIFO reports no words and the stage holds at most
-four, fewer than the shortest row (8 words at a width of 64), so no burst
-starts on the flushed stream.
+them is counted once. A flush of the FIFO (a reset of the core domain, or the
+loss hold of ``link_monitor``) also empties the stage, because the words held
+there belong to the flushed stream. During a flush the FIFO reports no words
+and the stage holds at most four, fewer than the shortest row (8 words at a
+width of 64), so no burst starts on the flushed stream. A flush inside a
+burst leaves the rest of that burst with DQM high.
 
 Every burst takes ``n + 7`` memory clocks from its ACTIVE to the next ACTIVE:
 tRCD (3), the ``n`` words, BURST TERMINATE (1) and tRP after the PRECHARGE
@@ -502,10 +503,12 @@ A checker on each SDRAM enforces the cycle counts of the figure table, the
 command order of bursts and initialization, a single open bank, and the
 refresh gap. The run then resets the memory domain inside a luma write burst
 and checks the pins in reset, PRECHARGE ALL as the first command, the full
-initialization, that no buffer survives, and three more frames. Last, it
-begins a mask frame while the display, the warp and the newest mask hold all
-three buffers, and it checks that every skip and writer drop of the managers
-arrives in the core as exactly one pulse.
+initialization, that no buffer survives, and three more frames. A loss then
+cuts a luma row and a mask row short, with ``loss_hold`` held for 4096 core
+clocks as the link monitor holds it, and the two frames after it are read
+back. Last, it begins a mask frame while the display, the warp and the
+newest mask hold all three buffers, and it checks that every skip and writer
+drop of the managers arrives in the core as exactly one pulse.
 
 .. list-table::
    :header-rows: 1
@@ -514,10 +517,11 @@ arrives in the core as exactly one pulse.
      - Expected
      - Result
    * - ten frames of all five streams with a memory reset in a write burst,
-       then three mask frames and a refused one
+       a frame cut short by a loss and two after it, then three mask frames
+       and a refused one
      - pass
-     - pass: 53,760 luma, 26,880 warp and 34,560 display words checked, no
-       underflow, longest refresh gap 1525 clocks, at least 240 display
+     - pass: 61,440 luma, 30,720 warp and 42,240 display words checked, no
+       underflow, longest refresh gap 1519 clocks, at least 240 display
        words buffered at every line start, 2 skips and 1 writer drop seen in
        the core
    * - the same with ``MEM_READ_LATENCY`` 6
@@ -530,11 +534,16 @@ arrives in the core as exactly one pulse.
        writer drops
      - fail
      - fails on the pulse count (0 writer drops seen, 1 made)
+   * - a copy of the memory system whose write FIFOs ignore ``loss_hold``
+     - fail
+     - fails on the first word of the frame after the loss, which reads the
+       cut row of the frame before
 
 The suite takes its SDRAM model from ``sim/sdram_model.sv`` and fails while
 that file is missing. The results above hold both with that model, which
 reported no rule violation, and with a data-only stand-in that models tAC but
-not tOH. Both runs used the project's buffer manager. A reset of the core or
-display domain alone is not yet exercised at this level. The crossing parts
+not tOH. Both runs used the project's buffer manager. The loss in mid-row,
+and so the figures of the first row, were run with that model only. A reset
+of the core or display domain alone is not yet exercised at this level. The crossing parts
 are tested alone for that in ``tests/unit/lib``, where the FIFO runs with and
 without its output register.

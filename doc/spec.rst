@@ -565,6 +565,13 @@ and while the receive domain is held the core drains the previous-luma and
 warp FIFOs, so a row that the loss cut short never reaches the restarted
 path.
 
+The write streams carry no row flags, and the memory writers count rows by
+the words in their FIFOs. The luma and mask write FIFOs are therefore held in
+a unit reset for the whole loss hold, and a word that the core had packed but
+not yet written is dropped. Without this, the words of a row that the loss
+cut short would head row 0 of the next stored frame, and every later row of
+that frame would be shifted by the same number of words.
+
 A single bad line marks its frame damaged. Every mask that uses a damaged
 frame as current or previous is written all-clear and invalid, so the
 recursion restarts.

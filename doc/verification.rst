@@ -5,7 +5,8 @@ The top-level testbench checks the refiner from its ports only, against the
 specification (Occlusion mask refiner specification), the register map
 (Ports, registers and unit interfaces) and the notes that fill in what those
 leave open (Display output and registers, SDRAM channels, Pixel model). It
-looks inside the design only to force or watch a domain reset, as noted
+looks inside the design only to force or watch a domain reset, and to read
+the core's frame number after a relock, as noted
 below.
 
 Testbenches
@@ -116,6 +117,13 @@ the newest mask completed on the SDRAM bus before its claim. It then loads
 the mask of frame ``f`` into the monitor under TAG ``f + offset`` as soon as
 frame ``f - 1`` starts, which is at least two display frames after frame
 ``f - 4`` (the last one with that TAG) was shown.
+A frame past the end of the chain leaves its TAG unchecked.
+
+The frames lost during a loss move TAG against the link's frame number, and
+the display shows B before the bench could learn the new offset from it. So
+after every relock the bench restarts the chain at the new A and reads the
+offset from the core's frame number during A (a hierarchical probe, as in
+``full_frame``). It checks later that the display gives the same offset.
 
 Short frames
 ------------
@@ -178,6 +186,11 @@ relock is the pick-up. Both figures are printed in input lines.
   of it.
 * No display frame claimed between the loss and the completion may be
   refined.
+* The masks of A to A + 3 are read back from the mask SDRAM model after each
+  completion and must equal the model chain started at A (A all-clear), and
+  so must the display frames that show B, A + 2 and A + 3. The masks up to
+  A + 7 are compared in memory and on the output link for as long as the test
+  runs.
 
 Tests
 -----
@@ -208,8 +221,9 @@ Tests
    * - ``crc_burst_then_clean``
      - four bad CRC words within 16 lines, then a clean link
      - ``LOSSES`` 1, the receive reset held at least 4096 core clocks, relock,
-       both return figures, no refined frame between loss and return,
-       ``BAD_LINES`` at least 4, ``IRQ_STATUS`` loss and relock bits
+       both return figures, no refined frame between loss and return, the
+       masks of A to A + 3 equal to the model in memory and on the output
+       link, ``BAD_LINES`` at least 4, ``IRQ_STATUS`` loss and relock bits
      - R7, R15, requirement on lost clock or CRC burst
    * - ``clock_stop``
      - the input clock stopped mid-line for 6 lines with the receive lock
@@ -500,6 +514,33 @@ The suite runs in CI with four tests at a time. On a clean clone of
        REFINED 0, and the claims after it return no refined mask until a
        later memory or core reset
 
+With the masks compared after every relock, we ran the suite on a working
+tree based on 16b3ca5 and all 15 tests passed. The comparison covered 27
+refined masks after 9 relocks (in ``crc_burst_then_clean``, ``clock_stop``,
+``frame_slip``, ``domain_resets`` and ``mem_reset_mid_burst``), each equal to
+the model in memory and on the output link. Before the write FIFO flush
+described below, ``clock_stop`` and ``domain_resets`` failed on every refined
+mask after a relock that followed a loss in mid-line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Relock after
+     - Pixels of 30,720 that differ, A + 1 to A + 3, before
+     - After
+   * - input clock stop
+     - 3,211, 2,819, 2,545
+     - 0, 0, 0
+   * - frozen lanes
+     - 3,414, 3,914, 4,167
+     - 0, 0, 0
+   * - receive domain reset
+     - 2,666, 2,793, 2,640
+     - 0, 0, 0
+   * - CRC burst, memory reset, core reset
+     - 0
+     - 0
+
 The first runs of the suite found these faults, each fixed at its cause in
 the design or the bench:
 
@@ -513,6 +554,14 @@ the design or the bench:
   back wrong.
 * Rows cut short by a loss reached the restarted pixel path. The core now
   drains the previous-luma and warp FIFOs during the loss hold.
+* After a loss in mid-line, the words of the cut luma row stayed in the
+  luma write FIFO and headed row 0 of frame A in memory. Every row that B
+  read back as its previous luma was shifted by those words (147 after the
+  clock stop), so B and every refined mask after it differed from the model
+  in 2,300 to 4,700 of 30,720 pixels. A loss at a line end, as in the CRC
+  burst, cut no row and hid the fault. The luma and mask write FIFOs are now
+  reset as a unit through the loss hold. The bench found this once it
+  compared the masks after relock with a model chain started at A.
 * An asynchronous memory reset moved CS_n and DQM inside the SDRAM's setup
   window. The SDRAM I/O registers now have synchronous set and reset.
 * The bench guessed the direction of DQ from the commands and stored zeros on
@@ -530,11 +579,10 @@ Limits
 ------
 
 * Refined masks are compared with the model in ``steady_state``,
-  ``single_bit_errors`` and ``spi_mid_frame`` only, and at full length in
-  ``full_frame``. The other tests check
-  that unrefined frames are all-clear and that TAG order holds, because after
-  every loss the model chain would have to be restarted at a relock frame
-  that the test would first have to find.
+  ``single_bit_errors`` and ``spi_mid_frame``, after every relock of a test
+  that checks recovery, and at full length in ``full_frame``.
+  ``bad_line_per_frame``, ``display_drift`` and ``display_sweep`` check only
+  that unrefined frames are all-clear and that TAG order holds.
 * The transmitter's pattern gives dense masks (about 30,000 of 30,720
   pixels non-zero) that exercise the arithmetic, not the classification,
   which is measured by the model's own figures.

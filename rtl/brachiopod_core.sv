@@ -60,7 +60,11 @@ module brachiopod_core #(
 );
 
     // RESETS
+    // A domain reset drives synchronous resets and the asynchronous sets of
+    // local reset registers.
+    /* verilator lint_off SYNCASYNCNET */
     logic core_reset, mem_reset, rx_reset, disp_reset;
+    /* verilator lint_on SYNCASYNCNET */
     logic rx_pll_locked_core, mem_pll_locked_core, disp_ready_core;
     logic loss_hold;
 
@@ -646,6 +650,7 @@ module brachiopod_core #(
     mem_system memories (
         .core_clk          (core_clk),
         .core_reset        (core_reset),
+        .loss_hold         (loss_hold),
         .mem_clk           (mem_clk),
         .mem_clk_shifted   (mem_clk_shifted),
         .mem_reset         (mem_reset),

@@ -607,6 +607,7 @@ module frame_ctrl (
                 frame_done        <= 1'b1;
                 luma_on           <= 1'b0;
                 half_full         <= 1'b0;
+                luma_word_pending <= 1'b0;
                 prev_open         <= 1'b0;
                 warp_open         <= 1'b0;
                 prev_next_wait    <= 1'b0;

@@ -39,21 +39,27 @@ module async_fifo #(
     logic [WIDTH-1:0] storage [0:(1<<DEPTH_LOG2)-1];
 
     // LOCAL RESETS
-    // Each side takes its domain reset through a register of its own, so the
-    // reset net spans a whole cycle and the FIFO logic sees a local copy. A
-    // domain reset still gates the two handshakes directly, so neither port
-    // moves a word in the first reset cycle either. The copies start set at
-    // power-up.
+    // Each side takes its domain reset through a register of its own, which
+    // the reset sets at once and which releases one clock after it. Only
+    // these registers see the domain reset, so no logic path starts at a
+    // distant reset register, and neither port moves a word from the first
+    // instant of a reset. The copies start set at power-up.
     /* verilator lint_off PROCASSINIT */
     (* keep *) logic wr_reset_local = 1'b1;
     (* keep *) logic rd_reset_local = 1'b1;
     /* verilator lint_on PROCASSINIT */
 
-    always_ff @(posedge wr_clk)
-        wr_reset_local <= wr_reset;
+    always_ff @(posedge wr_clk or posedge wr_reset)
+        if (wr_reset)
+            wr_reset_local <= 1'b1;
+        else
+            wr_reset_local <= 1'b0;
 
-    always_ff @(posedge rd_clk)
-        rd_reset_local <= rd_reset;
+    always_ff @(posedge rd_clk or posedge rd_reset)
+        if (rd_reset)
+            rd_reset_local <= 1'b1;
+        else
+            rd_reset_local <= 1'b0;
 
     // WRITE SIDE
     logic [PTR-1:0]       wr_ptr;
@@ -116,7 +122,7 @@ module async_fifo #(
     assign wr_used  = wr_ptr - rd_ptr_seen;
     assign wr_push  = wr_valid & wr_ready;
     assign wr_level = wr_busy ? DEPTH : wr_used;
-    assign wr_ready = ~wr_busy & ~wr_full & ~wr_reset;
+    assign wr_ready = ~wr_busy & ~wr_full;
 
     always_ff @(posedge wr_clk)
         wr_full <= wr_push ? wr_used == DEPTH - 1'b1 : wr_used == DEPTH;
@@ -166,7 +172,7 @@ module async_fifo #(
     // The empty flag is registered as the full flag is, and can only be set
     // late.
     assign rd_stored = wr_ptr_seen - rd_ptr;
-    assign rd_valid  = out_valid & ~rd_busy & ~rd_reset;
+    assign rd_valid  = out_valid & ~rd_busy;
     assign rd_level  = rd_busy ? '0 : rd_stored + PTR'(ram_valid) + PTR'(out_words);
 
     always_ff @(posedge rd_clk)

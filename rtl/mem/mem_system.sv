@@ -4,7 +4,10 @@ module mem_system #(
 ) (
     // CORE SIDE
     input  logic        core_clk,
-    input  logic        core_reset,
+    /* verilator lint_off SYNCASYNCNET */
+    input  logic        core_reset,     // also sets the FIFO local resets
+    /* verilator lint_on SYNCASYNCNET */
+    input  logic        loss_hold,      // receive reset hold of the link monitor
 
     input  logic        luma_wr_valid,
     output logic        luma_wr_ready,
@@ -63,7 +66,9 @@ module mem_system #(
 
     // DISPLAY SIDE
     input  logic        disp_clk,
-    input  logic        disp_reset,
+    /* verilator lint_off SYNCASYNCNET */
+    input  logic        disp_reset,     // also sets the FIFO local resets
+    /* verilator lint_on SYNCASYNCNET */
     input  logic        disp_claim,
     output logic        disp_claim_done,
     output logic        disp_claim_ok,
@@ -257,8 +262,20 @@ module mem_system #(
     logic [9:0]  display_fifo_level;
     logic        display_flush;
 
+    // The writers count rows by FIFO level, and the write streams carry no
+    // row flags, so a row that a loss cut short would head the first row of
+    // the next frame. Both write FIFOs are therefore reset as a unit through
+    // the loss hold, from a register that the core reset sets at once.
+    logic write_fifo_reset;
+
+    always_ff @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            write_fifo_reset <= 1'b1;
+        else
+            write_fifo_reset <= loss_hold;
+
     async_fifo #(.WIDTH(32), .DEPTH_LOG2(10), .OUTPUT_REGISTER(1'b1)) luma_write_fifo (
-        .wr_clk(core_clk), .wr_reset(core_reset),
+        .wr_clk(core_clk), .wr_reset(write_fifo_reset),
         .wr_valid(luma_wr_valid), .wr_ready(luma_wr_ready), .wr_data(luma_wr_data), .wr_level(),
         .rd_clk(mem_clk), .rd_reset(reset_luma),
         .rd_valid(luma_fifo_valid), .rd_ready(luma_fifo_pop), .rd_data(luma_fifo_data),
@@ -275,7 +292,7 @@ module mem_system #(
     );
 
     async_fifo #(.WIDTH(32), .DEPTH_LOG2(9), .OUTPUT_REGISTER(1'b1)) mask_write_fifo (
-        .wr_clk(core_clk), .wr_reset(core_reset),
+        .wr_clk(core_clk), .wr_reset(write_fifo_reset),
         .wr_valid(mask_wr_valid), .wr_ready(mask_wr_ready), .wr_data(mask_wr_data), .wr_level(),
         .rd_clk(mem_clk), .rd_reset(reset_mask),
         .rd_valid(mask_fifo_valid), .rd_ready(mask_fifo_pop), .rd_data(mask_fifo_data),
@@ -292,9 +309,19 @@ module mem_system #(
     );
 
     // The memory side flushes the display FIFO at every claim, so no word of
-    // the old buffer can follow the claim answer.
+    // the old buffer can follow the claim answer. The FIFO's write-side reset
+    // sets its local register asynchronously, so the flush reaches it through
+    // a register and never as a gate output that could glitch.
+    logic display_fifo_reset;
+
+    always_ff @(posedge mem_clk or posedge reset_mask)
+        if (reset_mask)
+            display_fifo_reset <= 1'b1;
+        else
+            display_fifo_reset <= display_flush;
+
     async_fifo #(.WIDTH(32), .DEPTH_LOG2(9), .OUTPUT_REGISTER(1'b1)) display_fifo (
-        .wr_clk(mem_clk), .wr_reset(reset_mask || display_flush),
+        .wr_clk(mem_clk), .wr_reset(display_fifo_reset),
         .wr_valid(display_push_valid), .wr_ready(display_fifo_ready), .wr_data(display_push_data),
         .wr_level(display_fifo_level),
         .rd_clk(disp_clk), .rd_reset(disp_reset),

@@ -48,8 +48,18 @@ module row_reader #(
     logic                fill_start;
     logic [11:0]         page;
 
+    // The reset reaches the request handshake through a local register that
+    // it sets at once, so request_ready never carries a distant reset.
+    logic reset_local;
+
+    always_ff @(posedge clk or posedge reset)
+        if (reset)
+            reset_local <= 1'b1;
+        else
+            reset_local <= 1'b0;
+
     assign mine = read_valid && read_client == CLIENT;
-    assign request_ready = !pending && !reset;
+    assign request_ready = !pending && !reset_local;
     assign idle = !pending && !in_flight && !filling;
 
     // ROOM DECISIONS

@@ -292,11 +292,17 @@ module tb_core #(
     endtask
 
     // Loads frames up to `through` that are not loaded yet, or again from
-    // `from` after new masks were made.
+    // `from` after new masks were made. A frame past the end of the chain
+    // leaves its TAG unchecked, so no display frame is compared with the
+    // mask of the frame four before it.
     task automatic load_model_masks(input int from, input int through);
         int slot;
         for (int frame = from; frame <= through; frame++) begin
-            if (frame <= model_from || frame > model_to || !model_valid.exists(frame)) continue;
+            if (frame > model_to) begin
+                monitor.slot_of_tag[(frame + model_tag_offset) % 4] = -1;
+                continue;
+            end
+            if (frame <= model_from || !model_valid.exists(frame)) continue;
             slot = frame % monitor.SLOTS;
             if (model_valid[frame]) begin
                 monitor.load_expected(slot, $sformatf("%s/mask_%04d.hex", model_folder, frame));

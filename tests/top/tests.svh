@@ -60,6 +60,129 @@
                                 monitor.log_time[index] / 1.0e6));
     endtask
 
+    // MASKS IN MEMORY
+    // Masks read back from the mask SDRAM model after each completion. Row y
+    // of buffer k is page 1088 k + y (bank q mod 4, row q div 4), 8 pixels a
+    // word with pixel 0 in bits 3:0. An invalid mask must be all-clear.
+    int memory_check_from = -1;
+    int memory_mismatches [int];
+
+    task automatic check_mask_in_memory(input int completion);
+        int frame, buffer, page, slot, pixel, mismatches;
+        logic [31:0] word;
+        logic [3:0] expected;
+        bit valid;
+
+        frame = frame_of_completion(completion);
+        if (memory_check_from < 0 || frame < memory_check_from || !model_valid.exists(frame)) return;
+        valid = model_valid[frame] != 0;
+        if (valid && model_loaded < frame) begin
+            check(0, $sformatf("mask of frame %0d complete before its model mask was loaded", frame));
+            return;
+        end
+
+        buffer = memory_mask.completion_buffer[completion];
+        slot = frame % monitor.SLOTS;
+        mismatches = 0;
+        for (int row = 0; row < frame_height; row++) begin
+            page = 1088 * buffer + row;
+            for (int column = 0; column < FRAME_WIDTH / 8; column++) begin
+                word = memory_mask_chip.fetch(memory_mask_chip.address_of(page % 4, page / 4, column));
+                for (int index = 0; index < 8; index++) begin
+                    pixel = 8 * column + index;
+                    expected = valid ? monitor.expected[slot][row * monitor.mask_width + pixel] : 4'h0;
+                    if (word[4 * index +: 4] !== expected) begin
+                        if (mismatches < 10)
+                            note($sformatf("MISMATCH frame=%0d row=%0d column=%0d memory=%h model=%h",
+                                           frame, row, pixel, word[4 * index +: 4], expected));
+                        mismatches++;
+                    end
+                end
+            end
+        end
+        memory_mismatches[frame] = mismatches;
+        note($sformatf("FIGURE mask frame=%0d valid=%0d buffer=%0d memory_mismatches=%0d",
+                       frame, valid, buffer, mismatches));
+        check(mismatches == 0, $sformatf("mask of frame %0d in the mask SDRAM differs from the model in %0d pixels",
+                                         frame, mismatches));
+    endtask
+
+    initial forever begin
+        @(memory_mask.completions);
+        if (memory_check_from >= 0) check_mask_in_memory(memory_mask.completions - 1);
+    end
+
+    // MASKS AFTER RELOCK
+    // The model chain restarts at the relock frame A. Frames lost during the
+    // loss move the core's frame number against the link's, so the TAG
+    // offset is read from the core in frame A, before the display can show
+    // B, and checked later against the display.
+    localparam int RELOCK_MASKS = 3;            // refined masks compared after each relock
+    int relock_tag_offset = -1;
+
+    task automatic follow_relock(input realtime relock_time);
+        relock_frame = frame_of_time(relock_time);
+        wait_link_line(relock_frame, 8);
+        relock_tag_offset = (core_frame_number() - relock_frame) & 3;
+        make_model_masks(relock_frame, relock_frame + RELOCK_MASKS + 4, "");
+        follow_model_masks(relock_tag_offset);
+        memory_mismatches.delete();
+        memory_check_from = relock_frame;
+    endtask
+
+    // Masks of A and of the RELOCK_MASKS frames after it, in the mask SDRAM
+    // and on the output link.
+    task automatic check_relock_masks(input realtime relock_time, input string what);
+        int last, shown, learned;
+        int output_frames [int];
+        int output_mismatches [int];
+        realtime completion, seen;
+
+        last = relock_frame + RELOCK_MASKS;
+        while (!memory_mismatches.exists(last) && link_frame <= last + 1) @(link_frame);
+        for (int frame = relock_frame; frame <= last; frame++) begin
+            check(model_valid.exists(frame) && model_valid[frame] == int'(frame != relock_frame),
+                  $sformatf("%s: the model gives frame %0d the wrong valid flag", what, frame));
+            check(memory_mismatches.exists(frame),
+                  $sformatf("%s: mask of frame %0d (A + %0d) not read back from memory", what, frame,
+                            frame - relock_frame));
+        end
+
+        completion = -1.0;
+        for (int index = 0; index < memory_mask.completions && index < memory_mask.MAX_EVENTS; index++)
+            if (frame_of_completion(index) == last) completion = memory_mask.completion_time[index];
+        check(completion > 0, $sformatf("%s: mask of frame A + %0d never completed", what, RELOCK_MASKS));
+        if (completion < 0) return;
+        wait_refined_after(completion, 2.0 * frame_total + 8.0, seen);
+        check(seen > 0, $sformatf("%s: no refined display frame after the mask of frame %0d", what, last));
+
+        learned = learn_tag_offset($realtime);
+        check(learned == relock_tag_offset,
+              $sformatf("%s: TAG offset %0d from the core frame number, %0d from the display", what,
+                        relock_tag_offset, learned));
+        for (int frame = relock_frame + 1; frame <= last; frame++) begin
+            output_frames[frame] = 0;
+            output_mismatches[frame] = 0;
+        end
+        for (int index = 0; index < monitor.frames && index < monitor.MAX_FRAMES; index++) begin
+            if (monitor.log_time[index] <= relock_time || !monitor.log_refined[index]) continue;
+            shown = shown_frame(index, relock_tag_offset);
+            if (!output_frames.exists(shown)) continue;
+            output_frames[shown]++;
+            output_mismatches[shown] += monitor.log_mismatches[index];
+        end
+        for (int frame = relock_frame + 1; frame <= last; frame++) begin
+            note($sformatf("%s: mask of frame A + %0d, %0d pixels differ in memory, %0d display frames with %0d pixels differing",
+                           what, frame - relock_frame, memory_mismatches.exists(frame) ? memory_mismatches[frame] : -1,
+                           output_frames[frame], output_mismatches[frame]));
+            check(output_frames[frame] > 0,
+                  $sformatf("%s: mask of frame A + %0d never sent refined", what, frame - relock_frame));
+            check(output_mismatches[frame] == 0,
+                  $sformatf("%s: mask of frame A + %0d differs from the model on the output link", what,
+                            frame - relock_frame));
+        end
+    endtask
+
     task automatic clear_counters_mid_frame();
         wait_link_line(link_frame + 1, 8);
         spi.write(COMMAND, CLEAR_COUNTERS);
@@ -83,6 +206,7 @@
 
         wait_relock(loss_time, 600.0, relock_time);
         if (relock_time < 0) return;
+        follow_relock(relock_time);
         check(phy_reset_rise > loss_time - LINE_NS,
               $sformatf("%s: rx_phy_reset not asserted after the loss", what));
         check(phy_reset_fall - phy_reset_rise >= 4096.0 * 1000.0 / 90.0 * 0.99,
@@ -108,6 +232,7 @@
               $sformatf("%s: display pick-up %0.1f lines after relock, more than one display frame after completion",
                         what, pickup_lines));
         check_all_clear_between(loss_time + CLAIM_WINDOW_NS, completion, what);
+        check_relock_masks(relock_time, what);
         monitor.reset_order();
     endtask
 
@@ -785,58 +910,6 @@
         check(monitor.underflows == 0, $sformatf("display FIFO starved %0d times", monitor.underflows));
     endtask
 
-    // FULL-LENGTH FRAMES
-    // Masks read back from the mask SDRAM model after each completion. Row y
-    // of buffer k is page 1088 k + y (bank q mod 4, row q div 4), 8 pixels a
-    // word with pixel 0 in bits 3:0. An invalid mask must be all-clear.
-    int memory_check_from = -1;
-    int memory_mismatches [int];
-
-    task automatic check_mask_in_memory(input int completion);
-        int frame, buffer, page, slot, pixel, mismatches;
-        logic [31:0] word;
-        logic [3:0] expected;
-        bit valid;
-
-        frame = frame_of_completion(completion);
-        if (memory_check_from < 0 || frame < memory_check_from || !model_valid.exists(frame)) return;
-        valid = model_valid[frame] != 0;
-        if (valid && model_loaded < frame) begin
-            check(0, $sformatf("mask of frame %0d complete before its model mask was loaded", frame));
-            return;
-        end
-
-        buffer = memory_mask.completion_buffer[completion];
-        slot = frame % monitor.SLOTS;
-        mismatches = 0;
-        for (int row = 0; row < frame_height; row++) begin
-            page = 1088 * buffer + row;
-            for (int column = 0; column < FRAME_WIDTH / 8; column++) begin
-                word = memory_mask_chip.fetch(memory_mask_chip.address_of(page % 4, page / 4, column));
-                for (int index = 0; index < 8; index++) begin
-                    pixel = 8 * column + index;
-                    expected = valid ? monitor.expected[slot][row * monitor.mask_width + pixel] : 4'h0;
-                    if (word[4 * index +: 4] !== expected) begin
-                        if (mismatches < 10)
-                            note($sformatf("MISMATCH frame=%0d row=%0d column=%0d memory=%h model=%h",
-                                           frame, row, pixel, word[4 * index +: 4], expected));
-                        mismatches++;
-                    end
-                end
-            end
-        end
-        memory_mismatches[frame] = mismatches;
-        note($sformatf("FIGURE mask frame=%0d valid=%0d buffer=%0d memory_mismatches=%0d",
-                       frame, valid, buffer, mismatches));
-        check(mismatches == 0, $sformatf("mask of frame %0d in the mask SDRAM differs from the model in %0d pixels",
-                                         frame, mismatches));
-    endtask
-
-    initial forever begin
-        @(memory_mask.completions);
-        if (memory_check_from >= 0) check_mask_in_memory(memory_mask.completions - 1);
-    end
-
     // Lines from the end of the last active line of a completion's frame.
     function automatic real completion_lines(input int completion);
         int frame;
@@ -845,6 +918,7 @@
         return lines_between(act_fs_time[frame], memory_mask.completion_time[completion]) - frame_height;
     endfunction
 
+    // FULL-LENGTH FRAMES
     // A full-length frame sequence at the registers' reset values, from
     // relock frame A through the refined masks of B and C.
     task automatic test_full_frame();

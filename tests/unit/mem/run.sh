@@ -80,8 +80,9 @@ simulate traffic_and_reset pass "$repo/rtl/mem/sdram_ctrl.sv" "$system"
 
 # BAD INPUTS
 # A read latency one clock late must corrupt the data, a sequencer with a
-# short precharge wait must be caught by the command rules, and a crossing
-# that loses the mask manager's writer drops must be caught by the counts.
+# short precharge wait must be caught by the command rules, a crossing that
+# loses the mask manager's writer drops must be caught by the counts, and
+# write FIFOs that keep a row cut short by a loss must corrupt the next frame.
 simulate late_capture fail "$repo/rtl/mem/sdram_ctrl.sv" "$system" -GREAD_LATENCY=6
 
 sed 's/localparam int T_RP  = 3;/localparam int T_RP  = 2;/' "$repo/rtl/mem/sdram_ctrl.sv" >"$build/bad_ctrl.sv"
@@ -98,6 +99,14 @@ if cmp -s "$system" "$build/bad_system.sv"; then
     record lost_drop pass "$build/lost_drop.log"
 else
     simulate lost_drop fail "$repo/rtl/mem/sdram_ctrl.sv" "$build/bad_system.sv"
+fi
+
+sed 's/\.wr_reset(write_fifo_reset)/.wr_reset(core_reset)/' "$system" >"$build/no_flush_system.sv"
+if cmp -s "$system" "$build/no_flush_system.sv"; then
+    echo "FAIL fault not planted" >"$build/cut_row_kept.log"
+    record cut_row_kept pass "$build/cut_row_kept.log"
+else
+    simulate cut_row_kept fail "$repo/rtl/mem/sdram_ctrl.sv" "$build/no_flush_system.sv"
 fi
 
 echo "$passed passed, $failed failed"

@@ -1,4 +1,4 @@
-// Memory system at 1080p rates on short frames, with a memory reset in mid-burst.
+// Memory system at 1080p rates on short frames, with a memory reset in mid-burst and a loss in mid-row.
 `timescale 1ns / 1ps
 
 module tb_mem_system #(
@@ -23,6 +23,7 @@ module tb_mem_system #(
     always #6.70   disp_clk = ~disp_clk;
 
     logic core_reset = 1, mem_reset = 1, disp_reset = 1;
+    logic loss_hold = 0;
 
     // DUT
     logic        luma_wr_valid = 0, luma_wr_ready, luma_wr_last = 0;
@@ -62,7 +63,7 @@ module tb_mem_system #(
     wire  [31:0] msd_dq;
 
     mem_system dut (
-        .core_clk, .core_reset,
+        .core_clk, .core_reset, .loss_hold,
         .luma_wr_valid, .luma_wr_ready, .luma_wr_data, .luma_wr_last,
         .prev_req_valid, .prev_req_ready, .prev_req_row,
         .prev_rd_valid, .prev_rd_ready, .prev_rd_data, .prev_rd_last,
@@ -381,6 +382,40 @@ module tb_mem_system #(
         drops_core += int'(writer_drop_pulse);
     end
 
+    // LOSS IN MID-ROW
+    // A loss cuts a luma row and a mask row short. The core then sends LOSS
+    // and holds loss_hold as its link monitor does, and the next frame must
+    // be stored from its first word.
+    task automatic cut_frame(input int frame);
+        bit ok;
+        ask(1, frame, ok);                       // LUMA_BEGIN
+        ask(5, frame, ok);                       // MASK_BEGIN
+        fork
+            begin
+                for (int i = 0; i < 150; i++) begin
+                    luma_wr_valid = 1;
+                    luma_wr_data  = luma_word(frame, 0, i);
+                    while (!luma_wr_ready) @(negedge core_clk);
+                    @(negedge core_clk);
+                end
+                luma_wr_valid = 0;
+            end
+            begin
+                for (int i = 0; i < 60; i++) begin
+                    mask_wr_valid = 1;
+                    mask_wr_data  = mask_word(frame, 0, i);
+                    while (!mask_wr_ready) @(negedge core_clk);
+                    @(negedge core_clk);
+                end
+                mask_wr_valid = 0;
+            end
+        join
+        loss_hold = 1;
+        send_event(9, 0, 0);                     // LOSS
+        repeat (4096) @(negedge core_clk);
+        loss_hold = 0;
+    endtask
+
     // A mask frame is begun while the display, the warp and the newest mask
     // hold all three buffers, so the writer must be refused.
     task automatic force_writer_drop(input int frame);
@@ -498,7 +533,12 @@ module tb_mem_system #(
             run_frame(frame, frame > FRAMES + 2);
             repeat ((V_TOTAL - HEIGHT) * LINE_TIME / 2) @(posedge core_clk);
         end
-        force_writer_drop(FRAMES + 5);
+        cut_frame(FRAMES + 5);
+        for (int frame = FRAMES + 6; frame <= FRAMES + 7; frame++) begin
+            run_frame(frame, frame > FRAMES + 6);
+            repeat ((V_TOTAL - HEIGHT) * LINE_TIME / 2) @(posedge core_clk);
+        end
+        force_writer_drop(FRAMES + 8);
         repeat (2 * V_TOTAL * LINE_TIME) @(posedge core_clk);
 
         if (skips_core != skips_mem || drops_core != drops_mem)

@@ -174,3 +174,33 @@ asynchronously reset registers as `$aldff` cells and the keep attribute in
 `flow/synth.tcl` was set only on `$dff` and `$adff` cells. The selection
 now includes `$aldff`, and `flow/check_local_resets.py` fails synthesis
 when two local reset nets share a register. It fails on this netlist.
+
+## Run 8: local resets set at once, seeds 1 to 3
+
+Working tree on b7c0d77: every async FIFO and every row reader takes its
+domain reset through a local register that the reset sets asynchronously,
+so no handshake carries a distant reset register, and the display FIFO's
+flush comes from a register. The tree also held an early form of the loss
+flush of the write FIFOs that was then being written.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| core_clk | 90.00 | 101.83 | 100.81 | 86.90 (FAIL) |
+| mem_clk | 133.35 | 136.87 | 131.29 (FAIL) | 135.50 |
+| rx_sclk | 74.25 | 133.03 | 130.67 | 124.52 |
+| disp_clk | 74.25 | 102.47 | 115.57 | 115.92 |
+
+    Info: 	          TRELLIS_FF:   32370/  83640    38%
+    Info: 	        TRELLIS_COMB:   38661/  83640    46%
+
+Seed 1 meets every clock. No reset register starts a worst path any more.
+The paths left are placement spread, with five sixths of each in routing:
+
+* seed 1, memory clock (7.31 ns): the warp reader's buffer flag through the
+  row reader's push into the warp read FIFO's RAM address, placed 35 columns
+  away;
+* seed 2, memory clock (7.62 ns): the memory system's command sequencing,
+  from a mask-channel register at (47,60) to the luma manager at (101,14);
+* seed 3, core clock (11.51 ns): the receive FIFO's entry decode at (35,25)
+  through the frame start, which the register file at (96,23) also takes,
+  into the luma packing of `frame_ctrl` at (94,28).
