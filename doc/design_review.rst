@@ -219,3 +219,28 @@ Second review
      - Synchronous set and reset on every SDRAM I/O register and the data
        enable.
      - top-level test ``mem_reset_mid_burst``; memory unit bench
+   * - S6
+     - A loss in mid-line left the cut luma row in the luma write FIFO. The
+       memory writers count rows by FIFO level, so every row stored after
+       relock was shifted by the cut row's words, and refined masks after a
+       clock stop or a receive reset differed from the model in about a
+       tenth of their pixels.
+     - critical
+     - Both write FIFOs are held in a unit reset for the whole loss hold,
+       and the core drops a packed word at the loss.
+     - every loss test of the top-level bench compares the three masks
+       after relock with the model; memory unit bench, planted fault
+       ``cut_row_kept``
+   * - S7
+     - The write FIFO's pop ran through the sequencer and the row writer
+       back into the FIFO's output queue in one memory clock, across the
+       die, and every async FIFO, reader and copy of the memory reset
+       gated its handshake with one reset register, which Yosys merged
+       across the die. The full image reached 89 to 123 MHz against
+       133.35 MHz.
+     - major
+     - A four-word stage in each row writer with a registered accept, local
+       reset registers that the reset sets at once, three kept copies of
+       the memory reset, and a synthesis check that the local registers
+       stay apart.
+     - runs/image, runs 6 to 8; ``flow/check_local_resets.py``

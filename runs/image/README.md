@@ -177,11 +177,12 @@ when two local reset nets share a register. It fails on this netlist.
 
 ## Run 8: local resets set at once, seeds 1 to 3
 
-Working tree on b7c0d77: every async FIFO and every row reader takes its
-domain reset through a local register that the reset sets asynchronously,
-so no handshake carries a distant reset register, and the display FIFO's
-flush comes from a register. The tree also held an early form of the loss
-flush of the write FIFOs that was then being written.
+Netlist of efd82ad: every async FIFO and every row reader takes its domain
+reset through a local register that the reset sets asynchronously, so no
+handshake carries a distant reset register, and the display FIFO's flush
+comes from a register. The working tree that was routed first gave the same
+synthesized netlist (same SHA-256) as a clean copy of efd82ad, and both
+routes gave the figures below.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|
