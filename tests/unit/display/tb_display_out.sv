@@ -87,6 +87,7 @@ module tb_display_out;
     int  sc_starve [CLAIMS];
     int  sc_slow [CLAIMS];
     int  claims = 0;
+    int  sc_words [CLAIMS];   // frame size at the claim
 
     function automatic logic [3:0] pixel(input int frame, input int index);
         return 4'((index + 3 * frame + index / 61) & 15);
@@ -106,6 +107,9 @@ module tb_display_out;
         claim_done <= 1'b0;
         if (disp_claim && !disp_reset) begin
             answer_claim = claims;
+            // The stimulus may change the frame size a few clocks after a
+            // claim, before the stream sees it, so the size is taken here.
+            sc_words[claims] = words_per_frame;
             answer_countdown = (fault == "late_answer" && claims == 11) ? 25 : sc_delay[claims];
             claims++;
         end else if (answer_countdown > 0) begin
@@ -145,7 +149,7 @@ module tb_display_out;
             if (!(fault == "align" && stream_claim == 4))
                 stream_position = 0;
             stream_limit = sc_ok[stream_claim] ? (sc_starve[stream_claim] >= 0 ? sc_starve[stream_claim]
-                                                                                : words_per_frame) : 0;
+                                                                                : sc_words[stream_claim]) : 0;
             if (fault == "underflow" && sc_starve[stream_claim] >= 0)
                 stream_limit = stream_limit + 8;
             stream_gap = 0;

@@ -153,24 +153,19 @@ at efd82ad.
    is checked with a luma row cut short in `clock_stop` and the receive
    reset of `domain_resets`. A mask row cut short is checked in the memory
    unit bench only.
-10. **Display unit bench sensitivity.** With the settings crossing's source
-    ready held one clock longer after a core reset (a change that was tried
-    and withdrawn), the display unit bench reported 445 underflows where it
-    expects 13. The cause was not found, so it is not known whether the
-    display or its bench depends on that clock.
-11. **Murphi model scope.** The buffer model is cut to a one-message core
+10. **Murphi model scope.** The buffer model is cut to a one-message core
     crossing and frame numbers modulo 3, and commands that the core never
     sends are not model-checked (doc/buffers.rst).
-12. **Narrow frames.** At a width of 64 and the fastest line rate, the warp
+11. **Narrow frames.** At a width of 64 and the fastest line rate, the warp
     would need two mask rows in about 110 clocks, which is not bounded. A
     late row sets `PATH_FAULTS` bit 3.
-13. **Per-block vector confidence** is not built. The record fields are
+12. **Per-block vector confidence** is not built. The record fields are
     reserved and ignored.
-14. **Budgets.** `spi_regs` alone is about 1,470 LUT4, nearly the 1,500 that
+13. **Budgets.** `spi_regs` alone is about 1,470 LUT4, nearly the 1,500 that
     the estimate gives registers, counters and recovery together, and
     `link_rx` is about 1,484 LUT4 and 298 CCU2C against 2,500 for the whole
     receive unit.
-15. **Repeated code.** `frame_ctrl` opens the next frame's previous luma and
+14. **Repeated code.** `frame_ctrl` opens the next frame's previous luma and
     prior mask with two copies of one small state machine (ask, answer, late
     answer, switch at the frame start), and routes the two read ports with
     two copies of one multiplexer. `refine_path` repeats the input registers
