@@ -337,7 +337,10 @@ An END waits until its writer has stored every row and has been idle for 8
 memory clocks. The last words reach the writer's decision 5 memory clocks
 after their gray pointer changes (two synchronizer flops, the decoded
 pointer, the level and the decision), and the END event takes at least as
-long through its own crossing, so the 8 idle clocks cover them. Only then
+long through its own crossing. The idle flag reaches the command sequencing
+through one more register, placed by the memory system, so a writer that
+still has a row to store is seen busy at most one clock after the END
+arrives, and the 8 idle clocks cover it. Only then
 is the buffer marked complete, so no reader can open a buffer ahead of its
 last burst.
 

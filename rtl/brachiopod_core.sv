@@ -126,6 +126,8 @@ module brachiopod_core #(
     // RECEIVE FIFO
     logic        rx_valid, rx_ready, rx_flushed;
     logic [31:0] rx_data;
+    logic        fifo_valid, fifo_flushed;
+    logic [31:0] fifo_data;
 
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(32), .DEPTH_LOG2(9), .OUTPUT_REGISTER(1'b1)) rx_fifo (
@@ -137,13 +139,29 @@ module brachiopod_core #(
         .wr_level   (),
         .rd_clk     (core_clk),
         .rd_reset   (core_reset),
-        .rd_valid   (rx_valid),
-        .rd_ready   (rx_ready),
-        .rd_data    (rx_data),
+        .rd_valid   (fifo_valid),
+        .rd_ready   (1'b1),
+        .rd_data    (fifo_data),
         .rd_level   (),
-        .rd_flushed (rx_flushed)
+        .rd_flushed (fifo_flushed)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // ENTRY REGISTER
+    // The receive FIFO sits by the input pins and frame_ctrl spreads toward
+    // the memories and the pixel path, so every entry and the flush pulse
+    // pass one register between them. frame_ctrl takes an entry in every
+    // clock (rx_ready is constant), so the register never has to hold one.
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            rx_valid   <= 1'b0;
+            rx_flushed <= 1'b0;
+        end else begin
+            rx_valid   <= fifo_valid;
+            rx_flushed <= fifo_flushed;
+        end
+        rx_data <= fifo_data;
+    end
 
     // LANE STATUS
     // link_rx holds these words still while the link is aligned, and the
@@ -730,7 +748,7 @@ module brachiopod_core #(
                       bwd_negate, ssd_threshold, ssd_shift, div_threshold, blend_weight,
                       edge_threshold, model_spare0, model_spare1, guide_shape, vote_shape,
                       count_frame_in, count_mask_written, disp_flush,
-                      cur_valid, cur_pixels,
+                      rx_ready, cur_valid, cur_pixels,
                       cur_line_start, rec_valid, rec_block_row, rec_block_col, rec_fx, rec_fy,
                       rec_bx, rec_by, prev_present, mask_valid, path_mask_ready,
                       path_prev_req_ready, path_prev_valid, path_prev_data, path_prev_last,

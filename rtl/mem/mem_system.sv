@@ -409,6 +409,19 @@ module mem_system #(
     logic        claiming;          // the command in flight is a display claim
     logic        display_open;      // display FIFO ready, one clock late
     logic        luma_writer_idle, mask_writer_idle;
+    logic        luma_writer_quiet, mask_writer_quiet;  // idle flags, one clock late
+
+    // The writers sit by their channels' pins, so their idle flags reach the
+    // command sequencing through registers. The end of a frame waits for
+    // eight quiet clocks in a row, which a flag one clock late only delays.
+    always_ff @(posedge mem_clk or posedge reset_control)
+        if (reset_control) begin
+            luma_writer_quiet <= 1'b0;
+            mask_writer_quiet <= 1'b0;
+        end else begin
+            luma_writer_quiet <= luma_writer_idle;
+            mask_writer_quiet <= mask_writer_idle;
+        end
     logic        display_held;
     logic        loss_owed, release_owed;
 
@@ -585,7 +598,7 @@ module mem_system #(
                 end
 
                 P_END_WAIT: begin
-                    if ((code == EV_LUMA_END) ? !luma_writer_idle : !mask_writer_idle)
+                    if ((code == EV_LUMA_END) ? !luma_writer_quiet : !mask_writer_quiet)
                         settle <= 4'd8;
                     else if (settle != 0)
                         settle <= settle - 1'b1;
