@@ -65,12 +65,12 @@ are those of this repository; `runs/` holds the records.
 | `mask_warp` out of context | 145.9, 144.8 MHz | 120 MHz | met | runs/ooc-mask-warp, RTL of 911ee54 |
 | `evidence_path`, `refine_path` out of context | 157.9, 146.1 MHz (seed 1) | 120 MHz | met | doc/evidence_path.rst (3f41c8d), doc/refine_path.rst (6386a7e) |
 | `mem_system` out of context, memory clock | 174.3 to 177.0 MHz; buffer managers alone 182.5 to 193.3 MHz | 177 MHz | missed by the unit, met by the managers | runs/ooc-mem-system, RTL of a547c05 with the manager of 178c2f4 |
-| Full image, memory clock | 136.87, 131.29, 135.50 MHz (seeds 1 to 3) | 133.35 MHz | met on seeds 1 and 3 | runs/image, run 8 (efd82ad); known issue 1 |
-| Full image, core clock | 101.83, 100.81, 86.90 MHz (seeds 1 to 3) | 90 MHz | met on seeds 1 and 2 | runs/image, run 8 (efd82ad); known issue 1 |
-| Full image, receive and display clocks | 133.03 and 102.47 MHz (seed 1), at least 124.52 and 102.47 MHz on seeds 1 to 3 | 74.25 MHz | met | runs/image, run 8 (efd82ad) |
-| Full image, crossing check | pass on seeds 1 to 3 | | met | `scripts/check_crossings.py` on run 8 (efd82ad) |
+| Full image, memory clock | 146.74, 135.19, 142.17 MHz (seeds 1 to 3) | 133.35 MHz | met | runs/image, run 9 (206e58e) |
+| Full image, core clock | 99.88, 103.04, 101.39 MHz (seeds 1 to 3) | 90 MHz | met | runs/image, run 9 (206e58e) |
+| Full image, receive and display clocks | at least 117.52 and 107.96 MHz on seeds 1 to 3 | 74.25 MHz | met | runs/image, run 9 (206e58e) |
+| Full image, crossing check | pass on seeds 1 to 3 | | met | `scripts/check_crossings.py` on run 9 (206e58e) |
 | Full image, hold | not reported by nextpnr 0.11.1 | every clock | unchecked | |
-| Full image utilization | 38,661 LUT cells, 32,370 flip-flops, 151 of 208 DP16KD, 61 of 156 MULT18X18D, 4 PLLs | about 53,000 LUTs, 164 EBR (estimates) | | runs/image, run 8 (efd82ad) |
+| Full image utilization | 38,659 LUT cells, 32,400 flip-flops, 151 of 208 DP16KD, 61 of 156 MULT18X18D, 4 PLLs | about 53,000 LUTs, 164 EBR (estimates) | | runs/image, run 9 (206e58e) |
 | Mask completion after the last line, full length | 20.61 line times on every frame (`MASK_LATENCY` reads 21) | 45 working, 64 limit | met | runs/full-frame, `make full-frame` on 2f947d0 |
 | Core clocks per row pair, full length | 1950 (1920 plus 30 of fill), mean and maximum over 1620 pairs | 1920 plus fill | met | runs/full-frame, 2f947d0 |
 | Full-length masks against the model | 0 differing pixels in 3 masks in memory and 2 on the output link | bit-exact | met | runs/full-frame, 2f947d0 |
@@ -83,10 +83,10 @@ are those of this repository; `runs/` holds the records.
 performs) exited 0 in 27.3 minutes and printed `37 passed, 0 failed`: lint,
 the Python tests, all 15 unit suites, all 15 top-level tests, image
 synthesis with the local-reset check, place and route of seed 1 (every clock
-met, memory clock 136.87 MHz), packing, the routed crossing check, and the
-planted faults (four, one of them in the pin file, all caught). CI takes
-longer than the aim of twenty minutes because the full image routes in about
-22 minutes beside the simulations.
+met), packing, the routed crossing check, and the planted faults (four, one
+of them in the pin file, all caught). The clean-clone run of the last commit
+is recorded below it. CI takes longer than the aim of twenty minutes because
+the full image routes in about 22 minutes beside the simulations.
 
 | Top-level test | Result on efd82ad |
 |---|---|
@@ -110,19 +110,13 @@ Each item gives its reason. `tests/known_failures.txt` holds the failing
 checks that CI tolerates, and every line there is also here. It lists none
 at efd82ad.
 
-1. **Memory clock of the full image, seeds other than 1.** On the netlist of
-   run 8 (runs/image) seed 1 meets every clock (memory clock 136.87 MHz),
-   but seed 2 reaches 131.29 MHz against 133.35 MHz, and seed 3 misses the
-   core clock (86.90 MHz against 90 MHz). Five attempts so far: registered
-   decisions and grants; local FIFO resets; a FIFO output queue; a write
-   stage in each row writer with reset copies kept apart; local reset
-   registers set at once in every FIFO and row reader. The paths left are
-   placement spread (five sixths routing): the warp reader's push into its
-   FIFO, the memory system's command sequencing, and the frame start that
-   both `frame_ctrl` and the register file take. CI routes seed 1 only,
-   which met every clock on efd82ad, so `image_timing` is off the failure
-   list. A netlist change can still move seed 1 below a target, and CI then
-   fails.
+1. **Timing margin of the full image.** Every clock is met on seeds 1 to 3
+   of run 9 (runs/image), but the memory clock has 1.4% to spare on seed 2
+   and the core clock 11% on seed 1. Between netlists that differ only in
+   small changes the worst seed has moved by up to 20 MHz (runs 5 to 9), so
+   a later change can put a seed under a target. CI routes seed 1 only, and
+   then fails. The paths left are placement spread, with five sixths of each
+   in routing.
 2. **Hold timing is unchecked.** nextpnr 0.11.1 reports no hold analysis for
    the ECP5, so no run here shows hold met.
 3. **Memory system out of context** was last run on a547c05 with the buffer

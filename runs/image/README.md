@@ -205,3 +205,39 @@ The paths left are placement spread, with five sixths of each in routing:
 * seed 3, core clock (11.51 ns): the receive FIFO's entry decode at (35,25)
   through the frame start, which the register file at (96,23) also takes,
   into the luma packing of `frame_ctrl` at (94,28).
+
+## Run 9: entry register and registered writer idle, seeds 1 to 3
+
+Netlist of 206e58e, with two registers taken from the
+paths of run 8: every receive FIFO entry and its flush pulse pass one
+register on their way into `frame_ctrl`, and the memory system reads the
+row writers' idle flags through registers before its command sequencing.
+The end of a frame still waits for eight idle clocks, which a flag one clock
+late only delays (doc/sdram.rst).
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| core_clk | 90.00 | 99.88 | 103.04 | 101.39 |
+| mem_clk | 133.35 | 146.74 | 135.19 | 142.17 |
+| rx_sclk | 74.25 | 117.52 | 126.36 | 127.81 |
+| disp_clk | 74.25 | 112.65 | 107.96 | 111.67 |
+
+    Info: 	          TRELLIS_FF:   32400/  83640    38%
+    Info: 	        TRELLIS_COMB:   38659/  83640    46%
+
+Every seed meets every clock, and the crossing check passes on all three.
+The worst memory-clock paths left are a memory reset copy into an SDRAM
+I/O register's set input (6.82 ns) and the warp reader's buffer flag into
+the warp read FIFO's full flag (7.40 ns). The worst core-clock paths run
+from the link monitor's state or the core reset into the row-fill counters
+of the pixel path (9.70 to 10.01 ns against 11.11 ns).
+
+| Run | Memory clock, worst seed | Core clock, worst seed |
+|---|---|---|
+| 5 (1bc14dd, seed 1 only) | 89.35 | 95.58 |
+| 6 | 115.49 | 91.15 |
+| 7 (2f947d0) | 114.56 | 94.32 |
+| 8 (efd82ad) | 131.29 | 86.90 |
+| 9 (206e58e) | 135.19 | 99.88 |
+
+Hold is still not reported by nextpnr 0.11.1.
