@@ -71,9 +71,9 @@ are those of this repository; `runs/` holds the records.
 | Full image, crossing check | pass on seeds 1 to 3 | | met | `scripts/check_crossings.py` on run 9 (206e58e) |
 | Full image, hold | not reported by nextpnr 0.11.1 | every clock | unchecked | |
 | Full image utilization | 38,659 LUT cells, 32,400 flip-flops, 151 of 208 DP16KD, 61 of 156 MULT18X18D, 4 PLLs | about 53,000 LUTs, 164 EBR (estimates) | | runs/image, run 9 (206e58e) |
-| Mask completion after the last line, full length | 20.61 line times on every frame (`MASK_LATENCY` reads 21) | 45 working, 64 limit | met | runs/full-frame, `make full-frame` on 2f947d0 |
-| Core clocks per row pair, full length | 1950 (1920 plus 30 of fill), mean and maximum over 1620 pairs | 1920 plus fill | met | runs/full-frame, 2f947d0 |
-| Full-length masks against the model | 0 differing pixels in 3 masks in memory and 2 on the output link | bit-exact | met | runs/full-frame, 2f947d0 |
+| Mask completion after the last line, full length | 20.61 to 20.62 line times on every frame (`MASK_LATENCY` reads 21) | 45 working, 64 limit | met | runs/full-frame, `make full-frame` on 206e58e (and 2f947d0) |
+| Core clocks per row pair, full length | 1950 (1920 plus 30 of fill), mean and maximum over 1620 pairs | 1920 plus fill | met | runs/full-frame, 206e58e |
+| Full-length masks against the model | 0 differing pixels in 3 masks in memory and 2 on the output link | bit-exact | met | runs/full-frame, 206e58e |
 | Full path latency, computed | 20.6 line times at 1080p60 | 45 | met, and measured as above | doc/refine_path.rst (6386a7e) |
 | Murphi models of the buffer hand-off | 7 runs, no error, longest 58 s | under 5 min | met | doc/buffers.rst, `make model` on 3e03449 (outside CI) |
 

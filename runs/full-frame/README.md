@@ -60,3 +60,17 @@ Nothing failed. Left unchecked:
   sends it.
 - The back end of the pixel path (warp, blend, vote) is not timed per pair.
   Its overflow and late flags, and the overrun flag of `ssd_path`, stayed low.
+
+## Rerun on 206e58e
+
+`make full-frame` on 206e58e, which adds to 2f947d0 the loss flush of the
+write FIFOs, the local reset registers and the entry register in front of
+`frame_ctrl`, passed in 388 s of wall time.
+The row pairs are unchanged (1620 pairs, 1950 core clocks each), and the
+masks complete 20.61 to 20.62 line times after their frames, with
+`MASK_LATENCY` and `MASK_LATENCY_MAX` at 21. Masks 2 to 4 match the model in
+memory and masks 2 and 3 on the output link.
+
+    FIGURE completion frame=3 lines=20.62 valid=1
+    FIGURE pairs frame=all count=1620 clocks_mean=1950.0 clocks_max=1950
+    PASS full_frame
