@@ -79,16 +79,16 @@ are those of this repository; `runs/` holds the records.
 
 ### CI
 
-`make ci` on a clean clone of efd82ad with an empty HOME (the run that CI
-performs) exited 0 in 27.3 minutes and printed `37 passed, 0 failed`: lint,
+`make ci` on a clean clone of f196fad with an empty HOME (the run that CI
+performs) exited 0 in 16.5 minutes and printed `37 passed, 0 failed`: lint,
 the Python tests, all 15 unit suites, all 15 top-level tests, image
 synthesis with the local-reset check, place and route of seed 1 (every clock
-met), packing, the routed crossing check, and the planted faults (four, one
-of them in the pin file, all caught). The clean-clone run of the last commit
-is recorded below it. CI takes longer than the aim of twenty minutes because
-the full image routes in about 22 minutes beside the simulations.
+met, memory clock 146.74 MHz, core clock 99.88 MHz), packing, the routed
+crossing check, and the planted faults (four, one of them in the pin file,
+all caught). The run of efd82ad before it took 27.3 minutes, most of it in
+the route. Later commits change documents only.
 
-| Top-level test | Result on efd82ad |
+| Top-level test | Result on f196fad |
 |---|---|
 | monitor_faults, word_model, spi_protocol (bench self-tests) | pass |
 | serial_skew | pass |
@@ -108,7 +108,7 @@ with the model, in the mask SDRAM and on the output link.
 
 Each item gives its reason. `tests/known_failures.txt` holds the failing
 checks that CI tolerates, and every line there is also here. It lists none
-at efd82ad.
+at f196fad.
 
 1. **Timing margin of the full image.** Every clock is met on seeds 1 to 3
    of run 9 (runs/image), but the memory clock has 1.4% to spare on seed 2
