@@ -74,8 +74,9 @@ are those of this repository; `runs/` holds the records.
 | Mask completion after the last line, full length | 20.61 to 20.62 line times on every frame (`MASK_LATENCY` reads 21) | 45 working, 64 limit | met | runs/full-frame, `make full-frame` on 206e58e (and 2f947d0) |
 | Core clocks per row pair, full length | 1950 (1920 plus 30 of fill), mean and maximum over 1620 pairs | 1920 plus fill | met | runs/full-frame, 206e58e |
 | Full-length masks against the model | 0 differing pixels in 3 masks in memory and 2 on the output link | bit-exact | met | runs/full-frame, 206e58e |
+| Masks after a loss and relock against the model | 27 masks after 9 relocks, 0 differing pixels in memory and on the output link | bit-exact | met | top-level loss tests in the CI run of f196fad |
 | Full path latency, computed | 20.6 line times at 1080p60 | 45 | met, and measured as above | doc/refine_path.rst (6386a7e) |
-| Murphi models of the buffer hand-off | 7 runs, no error, longest 58 s | under 5 min | met | doc/buffers.rst, `make model` on 3e03449 (outside CI) |
+| Murphi models of the buffer hand-off | 7 runs, no error, longest 58 s | under 5 min | met | doc/buffers.rst, `make model` on 3e03449, and again with the buffer manager of 178c2f4 (57 s, outside CI) |
 
 ### CI
 
