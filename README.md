@@ -64,7 +64,7 @@ are those of this repository; `runs/` holds the records.
 | `vote` out of context | 194.7, 149.7 MHz (seeds 1, 2) | 120 MHz | met | runs/ooc-vote, RTL of ac54294 |
 | `mask_warp` out of context | 145.9, 144.8 MHz | 120 MHz | met | runs/ooc-mask-warp, RTL of 911ee54 |
 | `evidence_path`, `refine_path` out of context | 157.9, 146.1 MHz (seed 1) | 120 MHz | met | doc/evidence_path.rst (3f41c8d), doc/refine_path.rst (6386a7e) |
-| `mem_system` out of context, memory clock | 174.3 to 177.0 MHz; buffer managers alone 182.5 to 193.3 MHz | 177 MHz | missed by the unit, met by the managers | runs/ooc-mem-system, RTL of a547c05 with the manager of 178c2f4 |
+| `mem_system` out of context, memory clock | 178.57, 175.28, 179.31 MHz (seeds 1 to 3) | 177 MHz | met on seeds 1 and 3 | runs/ooc-mem-system, RTL of 5940209 |
 | Full image, memory clock | 146.74, 135.19, 142.17 MHz (seeds 1 to 3) | 133.35 MHz | met | runs/image, run 9 (206e58e) |
 | Full image, core clock | 99.88, 103.04, 101.39 MHz (seeds 1 to 3) | 90 MHz | met | runs/image, run 9 (206e58e) |
 | Full image, receive and display clocks | at least 117.52 and 107.96 MHz on seeds 1 to 3 | 74.25 MHz | met | runs/image, run 9 (206e58e) |
@@ -120,11 +120,11 @@ at f196fad.
    in routing.
 2. **Hold timing is unchecked.** nextpnr 0.11.1 reports no hold analysis for
    the ECP5, so no run here shows hold met.
-3. **Memory system out of context** was last run on a547c05 with the buffer
-   manager of 178c2f4: 174.3 to 177.0 MHz against 177 MHz, limited by a
-   write FIFO's block RAM into its output register. The buffer managers
-   alone reach 182.5 to 193.3 MHz. The write stage and the local reset
-   registers have not been run out of context.
+3. **Memory system out of context** reaches 175.28 MHz on seed 2 of three
+   against the unit target of 177 MHz (runs/ooc-mem-system, 5940209). The
+   path is a write FIFO's block RAM into its output queue, 4.26 ns of it the
+   block RAM's clock-to-out. The block RAM output register has not been
+   tried. The full image meets the memory clock on every seed.
 4. **Full-length run coverage.** `make full-frame` runs a clean link at one
    display phase on one seed, compares the last mask in memory only, and
    times only the first stage of the pixel path per row pair.

@@ -149,3 +149,29 @@ With the change, every manager path meets 177 MHz with at least 0.17 ns of slack
 - The unit still misses 177 MHz on the working tree (154.4 to 161.7 MHz) on the write FIFO level into the row writer's level register (`rtl/lib/async_fifo.sv:168`, `rtl/mem/row_writer.sv:107`), outside this change. On a547c05 it reaches 174.3 to 177.0 MHz, which nextpnr reports as a failure on all three seeds (seed 1 by less than a picosecond), limited by a write FIFO's DP16KD into its output register (4.26 ns clock-to-out).
 - The SAT proof and the SDF timing were run once. Neither is part of a suite.
 - Hold, the full image and the crossing check were not run.
+
+## Write stage and local resets
+
+The same commands on 5940209, which adds the write stage of the row
+writers, the kept reset copies and the local reset registers of the FIFOs
+and row readers, seeds 1 to 3 side by side.
+
+| Seed | mem_clk (MHz) | core_clk (MHz) | disp_clk (MHz) | Result at 177 / 120 / 100 |
+|---|---|---|---|---|
+| 1 | 178.57 | 182.95 | 186.01 | pass, pass, pass |
+| 2 | 175.28 | 183.42 | 179.18 | fail, pass, pass |
+| 3 | 179.31 | 180.41 | 182.15 | pass, pass, pass |
+
+Synthesis gave 2,040 LUT4, 2,265 TRELLIS_FF and 7 DP16KD. On every seed the
+worst memory-clock path is the luma write FIFO's block RAM into the head
+register of its output queue, and four fifths of it is the block RAM's
+clock-to-out:
+
+    Info:   clk-to-q  4.26  4.26 Source luma_write_fifo.storage.0.1.DOB12
+    Info:    setup  0.00  5.70 Source luma_write_fifo.registered_output.head_data_TRELLIS_FF_Q_30.DI
+    Info: 4.44 ns logic, 1.16 ns routing
+
+No path of the memory system's own logic is among the worst. Seed 2 misses
+the unit target by 1%. The block RAM's own output register would take the
+clock-to-out off this path at the cost of a clock of read latency, and it
+has not been tried.
