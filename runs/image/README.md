@@ -240,4 +240,11 @@ of the pixel path (9.70 to 10.01 ns against 11.11 ns).
 | 8 (efd82ad) | 131.29 | 86.90 |
 | 9 (206e58e) | 135.19 | 99.88 |
 
+`placement-full-seed1.png` now shows seed 1 of this netlist, from the CI
+route of f196fad (`scripts/placement_png.py` on its `routed.json`). The
+error path (red) still fills the middle, the vote (blue) the bottom and the
+warp (violet) the lower middle. The memory system (green) now sits mostly
+along the top beside the luma SDRAM, with the mask channel in a band across
+the lower middle. The picture described under run 3 was replaced.
+
 Hold is still not reported by nextpnr 0.11.1.
