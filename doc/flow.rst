@@ -76,15 +76,15 @@ Targets
      - none
      - extra options for the crossing check
    * - ``LOCAL_RESETS``
-     - 15
+     - 18
      - fewest local reset registers that synthesis must keep
 
-Every async FIFO and the memory system take their domain resets through
-local registers (``reset_local``), so that no logic path starts at one reset
-register on the far side of the die. Yosys would merge these registers, which
+Every async FIFO, every row reader and the memory system take their domain
+resets through local registers (``reset_local``), so that no logic path
+starts at one reset register on the far side of the die. Yosys would merge these registers, which
 all share a clock and an input, into one per domain. ``flow/synth.tcl`` marks
 them as kept before synthesis, and ``flow/check_local_resets.py`` fails the
-``synth`` target when two of them share a register or fewer than
+``synth`` and ``seeds`` targets when two of them share a register or fewer than
 ``LOCAL_RESETS`` are found. It failed on the netlist of 2f947d0, where the
 keep did not reach the three memory reset copies.
 

@@ -8,7 +8,8 @@ set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 yosys read_slang -v $cells -v flow/io_cells.v -f $::env(FILES) --top $top
 
 # LOCAL RESET COPIES
-# The async FIFOs and the reset copies register their domain resets locally.
+# The async FIFOs, the row readers and the reset copies register their domain
+# resets locally.
 # Marked as kept, these registers survive the merge pass, which would
 # otherwise fold them into one register per domain that drives logic across
 # the die.
