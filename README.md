@@ -80,16 +80,17 @@ are those of this repository; `runs/` holds the records.
 
 ### CI
 
-`make ci` on a clean clone of f196fad with an empty HOME (the run that CI
-performs) exited 0 in 16.5 minutes and printed `37 passed, 0 failed`: lint,
+`make ci` on a clean clone of e5ce000 with an empty HOME (the run that CI
+performs) exited 0 in 16.4 minutes and printed `37 passed, 0 failed`: lint,
 the Python tests, all 15 unit suites, all 15 top-level tests, image
 synthesis with the local-reset check, place and route of seed 1 (every clock
 met, memory clock 146.74 MHz, core clock 99.88 MHz), packing, the routed
 crossing check, and the planted faults (four, one of them in the pin file,
-all caught). The run of efd82ad before it took 27.3 minutes, most of it in
-the route. Later commits change documents only.
+all caught). The same run on f196fad took 16.5 minutes, and the one on
+efd82ad 27.3 minutes, most of it in the route. Later commits change
+documents only.
 
-| Top-level test | Result on f196fad |
+| Top-level test | Result on e5ce000 |
 |---|---|
 | monitor_faults, word_model, spi_protocol (bench self-tests) | pass |
 | serial_skew | pass |
@@ -109,7 +110,7 @@ with the model, in the mask SDRAM and on the output link.
 
 Each item gives its reason. `tests/known_failures.txt` holds the failing
 checks that CI tolerates, and every line there is also here. It lists none
-at f196fad.
+at e5ce000.
 
 1. **Timing margin of the full image.** Every clock is met on seeds 1 to 3
    of run 9 (runs/image), but the memory clock has 1.4% to spare on seed 2
@@ -166,4 +167,8 @@ at f196fad.
     two copies of one multiplexer. `refine_path` repeats the input registers
     and the divergence and evidence instances of `evidence_path`. The unit
     `run.sh` scripts and several testbenches repeat the same build and
-    summary steps. Each could be one shared piece.
+    summary steps. The local reset register of `row_reader` repeats one
+    copy of `reset_copies`, and could be an instance of it. Each could be one
+    shared piece. The RTL ones were left because any netlist change moves
+    the placement, and the timing margin on some seeds is small (item 1).
+    The scripts and testbenches were not reworked in the time of this work.
