@@ -38,6 +38,12 @@ next frame start. The registers are expected to satisfy
 other values the timing keeps running and a frame start still comes at least
 once per ``DISP_V_TOTAL`` lines, so a later write recovers it.
 
+The vertical blanking must last at least 370 display clocks. The claim answer
+takes up to 64 display clocks, and the fetch of row 0 behind a burst of
+another client up to 542 memory clocks at full width (SDRAM channels, Display
+FIFO depth), which is 302 display clocks. With less blanking, a frame may be
+sent all-clear or underflow at its first line.
+
 After a display reset the counters wait at the first clock of vertical
 blanking, with every output bit 0, until the first register word has crossed
 (a few display clocks), or for 4095 clocks if the core is held in reset. Then
@@ -111,8 +117,9 @@ hold at its first active clock:
 * ``DISP_H_ACTIVE`` equals ``WIDTH / 2`` and ``DISP_V_ACTIVE`` equals
   ``HEIGHT`` (``2 * DISP_H_ACTIVE == WIDTH`` is compared exactly).
 
-Otherwise every mask pixel of the frame is 0, nothing is read, and
-``REFINED`` for the frame is 0. ``FORCE_ALL_CLEAR``, ``WIDTH`` and ``HEIGHT``
+Otherwise every mask pixel of the frame is 0, the display reads nothing from
+its FIFO, and ``REFINED`` for the frame is 0. The memory system still fetches
+the claimed buffer into the display FIFO, and the next claim discards it. ``FORCE_ALL_CLEAR``, ``WIDTH`` and ``HEIGHT``
 are taken at the frame start together with the timing registers.
 
 Underflow
@@ -189,7 +196,7 @@ The register map is in Ports, registers and unit interfaces (Registers).
 
 * ``WIDTH`` and ``HEIGHT`` keep bits 10:0, ``MEM_READ_LATENCY`` bits 2:0, the
   last word of each shape bit 0, ``CONTROL`` bits 1:0 and ``IRQ_ENABLE``
-  bits 3:0. Other bits read 0. Every other RW register keeps 16 bits. Values
+  bits 4:0. Other bits read 0. Every other RW register keeps 16 bits. Values
   are not range checked.
 * ``WIDTH``, ``HEIGHT`` and ``MEM_READ_LATENCY`` are copied to their outputs
   in every core clock while the loss hold (``STATUS`` bit 5) is active, so the

@@ -78,7 +78,9 @@ never processed with a partly written shape. ``STATUS.APPLY_PENDING`` reads 1
 until the copy is made. Reads return the shadow. Display timing registers are
 applied by the display at its next frame start instead. ``WIDTH``, ``HEIGHT``
 and ``MEM_READ_LATENCY`` take effect only through a relock (``COMMAND.RELOCK``),
-which is a loss.
+which is a loss. A ``RELOCK`` written during a loss hold joins that hold and
+counts no new loss. ``WIDTH``, ``HEIGHT`` and ``MEM_READ_LATENCY`` are still
+taken during the hold.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +112,7 @@ which is a loss.
      - WO
      - 
      - bit 0 ``APPLY``, bit 1 ``RELOCK``, bit 2 ``CLEAR_COUNTERS``, self
-       clearing
+       clearing, reads 0
    * - 0x04
      - ``IRQ_STATUS``
      - RW1C
@@ -256,7 +258,10 @@ which is a loss.
      - RO
      - 0
      - input line times from the last active line of a frame to its mask
-       being complete in memory, for the last mask
+       being complete in memory, for the last mask. It is counted in ticks
+       of a free-running ``LINE_TIME`` counter from the line end of the
+       frame's last active line to its ``MASK_END``, so it is the exact time
+       rounded up or down
    * - 0x3D
      - ``MASK_LATENCY_MAX``
      - RO
@@ -299,6 +304,10 @@ Concurrent accesses
 * A read of ``IRQ_STATUS`` and a new event in the same cycle. The read
   returns the old value and the new bit is set afterwards. A write of 1 to a
   bit in the cycle its event recurs leaves the bit set.
+* A frame start and a loss. A frame whose ``ACT_FS`` is still in the receiver
+  when the loss is declared (within about 9 link clocks of the receive PLL
+  losing lock) may or may not be counted in ``FRAMES_IN``. The order is
+  free.
 
 Unit interfaces
 ---------------

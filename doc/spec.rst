@@ -451,7 +451,9 @@ is ``{L1, L0}``.
    * - 10
      - ``VS``, vertical sync
    * - 12:11
-     - ``TAG``, input frame number of the mask, modulo 4
+     - ``TAG``, input frame number of the mask, modulo 4. Frames are numbered
+       from 1 at the first ``ACT_FS`` after a core reset, and the count runs
+       on through losses
    * - 13
      - ``REFINED``, 1 when every mask pixel of the frame came from a valid
        buffer, 0 when any part of it was the all-clear substitute
@@ -572,7 +574,9 @@ not yet written is dropped. Without this, the words of a row that the loss
 cut short would head row 0 of the next stored frame, and every later row of
 that frame would be shifted by the same number of words.
 
-A single bad line marks its frame damaged. Every mask that uses a damaged
+A single bad line marks its frame damaged. A bad blanking line damages the
+next frame. A frame whose ``ACT_FS`` is lost is not stored, and its bad line
+damages the next frame. Every mask that uses a damaged
 frame as current or previous is written all-clear and invalid, so the
 recursion restarts.
 
@@ -615,8 +619,9 @@ Registers
 ---------
 
 Registers are 16 bits wide behind a mode-0 SPI slave. The map is in
-doc/interface.rst. Every control register is double-buffered and takes effect
-at the first active line of the next frame. A change of ``WIDTH`` or ``HEIGHT``
+doc/interface.rst. Every control register is double-buffered. A write changes
+nothing until ``COMMAND.APPLY``, and the written values take effect together
+at the first frame start (``ACT_FS``) after it. A change of ``WIDTH`` or ``HEIGHT``
 takes effect only through a relock, which writing ``RELOCK`` starts.
 
 Differences from the plan
