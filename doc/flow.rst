@@ -19,7 +19,8 @@ Targets
      - Output under ``$(BUILD)``
    * - ``synth``
      - yosys on ``flow/synth.tcl``, a utilization summary against the
-       device, and ``flow/check_local_resets.py``
+       device, ``flow/check_local_resets.py`` and
+       ``flow/check_async_controls.py``
      - ``synth/brachiopod_top.json``, ``synth/stat.json``, ``synth/synth.log``
    * - ``pnr``
      - nextpnr-ecp5 with the pin file, ``SEED`` and ``PLACER``, then a table
@@ -87,6 +88,18 @@ them as kept before synthesis, and ``flow/check_local_resets.py`` fails the
 ``synth`` and ``seeds`` targets when two of them share a register or fewer than
 ``LOCAL_RESETS`` are found. It failed on the netlist of 2f947d0, where the
 keep did not reach the three memory reset copies.
+
+``flow/check_async_controls.py`` traces every asynchronous control of the
+netlist (flip-flop set or reset in asynchronous mode, and the reset, clear or
+stop inputs of the clock dividers, PLLs, delay cells, gearboxes, I/O
+registers, block RAMs and multipliers) back through combinational cells to
+registers, ports and other primitives. It fails the ``synth`` and ``seeds``
+targets when one cone reads two or more bits of one register, because such
+a decode can pulse while the bits change together. Register bits are grouped
+by the deepest design name that covers them and whose bits all come from one
+always block, so a decode of two bits whose names synthesis dropped is not
+seen. An unreadable netlist, a missing section or a netlist without any
+asynchronous control fails.
 
 The run never uses ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``,
 so nextpnr fails on a missed clock and on a port without a site. A failed

@@ -125,7 +125,7 @@ Link receiver
      - 4 x 2
      - word delay of each lane
 
-Synthesis with ``synth_ecp5`` gives 1484 LUT4, 298 CCU2C and 874 flip-flops
+Synthesis with ``synth_ecp5`` gives 1548 LUT4, 298 CCU2C and 874 flip-flops
 for ``link_rx``, most of them in the four lanes' counters and eye registers.
 
 The status outputs only change during a search and are read through
@@ -175,8 +175,10 @@ tap 127, the lane moves its word boundary by one bit and searches again,
 once: one bit later (four ALIGNWD pulses) for an eye cut at tap 0, one bit
 earlier (three pulses) for an eye cut at tap 127. The lane keeps whichever of
 the two searches found the longer eye, and undoes the bit if the first was
-longer. It then loads tap 0 and moves to the middle of the eye. An eye search
-with no good tap starts the word search again.
+longer. It then loads tap 0 and moves to the middle of the eye. A first eye
+search with no good tap starts the word search again. A second search with
+no good tap counts as shorter than the first, so the bit is undone and the
+lane settles in the first eye.
 
 Word deskew
 ~~~~~~~~~~~

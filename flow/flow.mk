@@ -39,6 +39,7 @@ LOCAL_RESETS ?= 18
 synth: $(BUILD)/synth/$(TOP).json
 	python3 flow/utilization.py $(BUILD)/synth/stat.json
 	python3 flow/check_local_resets.py $(BUILD)/synth/$(TOP).json --top $(TOP) --least $(LOCAL_RESETS)
+	python3 flow/check_async_controls.py $(BUILD)/synth/$(TOP).json --top $(TOP)
 
 # PLACE AND ROUTE
 PNR = $(BUILD)/pnr
@@ -86,6 +87,7 @@ $(BUILD)/seed-%/report.json: $(BUILD)/seed-%/stamp
 
 seeds: $(BUILD)/synth/$(TOP).json
 	python3 flow/check_local_resets.py $< --top $(TOP) --least $(LOCAL_RESETS)
+	python3 flow/check_async_controls.py $< --top $(TOP)
 	-$(MAKE) -f $(FLOW_MK) -k -j$(SEED_JOBS) BUILD=$(BUILD) TOP=$(TOP) FILES=$(FILES) \
 		LPF=$(LPF) PLACER=$(PLACER) $(SEED_REPORTS)
 	python3 flow/timing_summary.py $(foreach seed,$(SEEDS),$(BUILD)/seed-$(seed))

@@ -28,6 +28,14 @@ module link_monitor #(
     typedef enum logic [1:0] {HOLD, SEARCH, ALIGNED, LOCKED} state_t;
     state_t state;
 
+    // The reset request follows state into and out of HOLD in a register of
+    // its own, because it drives asynchronous resets and a decode of the two
+    // state bits can pulse when SEARCH changes to ALIGNED. It starts set, as
+    // state starts in HOLD at configuration.
+    /* verilator lint_off PROCASSINIT */
+    logic holding = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
     logic [12:0] hold_count;
     logic [24:0] search_count;
     logic [17:0] line_timer;
@@ -71,6 +79,7 @@ module link_monitor #(
     always_ff @(posedge clk) begin
         if (reset) begin
             state              <= HOLD;
+            holding            <= 1'b1;
             hold_count         <= '0;
             search_count       <= '0;
             line_timer         <= '0;
@@ -98,6 +107,7 @@ module link_monitor #(
 
             if (loss_request && state != HOLD) begin
                 state              <= HOLD;
+                holding            <= 1'b1;
                 hold_count         <= '0;
                 loss_pulse         <= 1'b1;
                 bad_history        <= '0;
@@ -110,6 +120,7 @@ module link_monitor #(
                             hold_count <= hold_count + 1'b1;
                         else if (rx_pll_locked) begin
                             state        <= SEARCH;
+                            holding      <= 1'b0;
                             search_count <= '0;
                         end
                     end
@@ -131,13 +142,14 @@ module link_monitor #(
             // a flushed receive FIFO lost words, so the search must start over
             if (flushed && active && !loss_request) begin
                 state      <= HOLD;
+                holding    <= 1'b1;
                 hold_count <= '0;
                 loss_pulse <= 1'b1;
             end
         end
     end
 
-    assign rx_reset_request = (state == HOLD);
+    assign rx_reset_request = holding;
     assign link_aligned     = (state == ALIGNED || state == LOCKED);
     assign link_locked      = (state == LOCKED);
 

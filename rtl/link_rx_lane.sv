@@ -146,12 +146,19 @@ module link_rx_lane #(
     logic [10:0] threshold;
     logic [7:0]  best_end;
     logic        cut_low, cut_high;
+    logic        no_eye, retry, keep_first;
 
     assign threshold = (reference > MIN_RUN + 11'd2) ? reference - 11'd2 : MIN_RUN;
     assign good_line = line_end && (run >= threshold);
     assign best_end = best_start + best_length - 8'd1;
     assign cut_low = (best_length != 0) && (best_start == 0);
     assign cut_high = (best_length != 0) && (best_end == 8'd127);
+
+    // Outcome of an eye search. A retry that finds no eye keeps the first
+    // one, because ALIGNWD may have moved the boundary away from the eye.
+    assign no_eye = !retried && (best_length == 0);
+    assign retry = !retried && (cut_low || cut_high);
+    assign keep_first = retried && (best_length < first_length);
 
     always_comb begin
         load_request = 1'b0;
@@ -191,13 +198,10 @@ module link_rx_lane #(
                         move_request = 7'd1;
                 end
             EYE_EVALUATE:
-                if (best_length == 0) begin
-                    pulse_request = '0;
-                end else if ((cut_low || cut_high) && !retried) begin
+                if (retry)
                     pulse_request = cut_low ? 3'd4 : 3'd3;
-                end else if (retried && best_length < first_length) begin
+                else if (keep_first)
                     pulse_request = retried_later ? 3'd3 : 3'd4;
-                end
             SET_TAP:
                 if (idle)
                     load_request = 1'b1;
@@ -285,16 +289,16 @@ module link_rx_lane #(
 
                 // A cut eye earns one more search one bit over, and the longer eye wins.
                 EYE_EVALUATE:
-                    if (best_length == 0) begin
+                    if (no_eye) begin
                         state <= WORD_START;
-                    end else if ((cut_low || cut_high) && !retried) begin
+                    end else if (retry) begin
                         retried       <= 1'b1;
                         retried_later <= cut_low;
                         first_start   <= best_start;
                         first_length  <= best_length;
                         state         <= EYE_START;
                     end else begin
-                        if (retried && best_length < first_length)
+                        if (keep_first)
                             target <= 7'(first_start + (first_length >> 1));
                         else
                             target <= 7'(best_start + (best_length >> 1));

@@ -15,7 +15,9 @@
 // - ALIGNWD is taken at SCLK rising edges, one step per rising edge of
 //   ALIGNWD. Each step makes the boundary two samples later. A step past the
 //   newest position wraps seven samples back, which adds one whole word of
-//   latency.
+//   latency. SIM_ALIGN "EARLIER", or the plusarg +iddr71b_align_earlier, makes
+//   each step two samples earlier instead, since the direction on silicon is
+//   not documented.
 // - A change of D within SIM_SETUP_PS before or SIM_HOLD_PS after an edge
 //   gives a random sample, so the eye of a lane is about one bit time less
 //   the sum of the two.
@@ -33,7 +35,8 @@
 module IDDR71B #(
     parameter GSR = "ENABLED",
     parameter real SIM_SETUP_PS = 150.0,
-    parameter real SIM_HOLD_PS = 150.0
+    parameter real SIM_HOLD_PS = 150.0,
+    parameter SIM_ALIGN = "LATER"
 ) (
     input  logic D,
     input  logic SCLK,
@@ -57,6 +60,13 @@ module IDDR71B #(
     logic        align_last = 1'b0;
     realtime     last_change = -1.0e9;
     realtime     last_edge = -1.0e9;
+    int          step = 5;               // boundary change per ALIGNWD pulse, modulo 7
+
+    // The plusarg reaches the instances inside rx_phy, since defparam into a
+    // generate block does not work in Verilator.
+    initial
+        if (SIM_ALIGN == "EARLIER" || $test$plusargs("iddr71b_align_earlier"))
+            step = 2;
 
     function automatic logic fuzz(input logic value);
         if (value !== 1'b0 && value !== 1'b1)
@@ -109,7 +119,7 @@ module IDDR71B #(
         end else begin
             published <= word;
             if (ALIGNWD === 1'b1 && !align_last)
-                boundary = (boundary + 5) % 7;
+                boundary = (boundary + step) % 7;
             align_last = (ALIGNWD === 1'b1);
             sclk_seen = 1'b1;
         end

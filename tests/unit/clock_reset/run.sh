@@ -27,6 +27,64 @@ else
     passed=$((passed + 1))
 fi
 
+# ASYNCHRONOUS CONTROL CHECK
+# The check must fail on a decoded state, pass on separate requests, and fail
+# on every netlist that it cannot read.
+# expect NAME pass|fail PATTERN COMMAND...: the command's exit status and its output
+expect() {
+    local name=$1 outcome=$2 pattern=$3
+    shift 3
+    "$@" > "$build/$name.log" 2>&1
+    local status=$?
+    if { [ "$outcome" = pass ] && [ $status -eq 0 ]; } || { [ "$outcome" = fail ] && [ $status -ne 0 ]; } \
+            && grep -q -E -- "$pattern" "$build/$name.log"; then
+        echo "$name: $(head -n 1 "$build/$name.log")"
+        passed=$((passed + 1))
+    else
+        cat "$build/$name.log"
+        echo "FAIL $name: exit status $status, expected $outcome with '$pattern'"
+        failed=$((failed + 1))
+    fi
+}
+
+check=("python3" "$root/flow/check_async_controls.py")
+cells_bb="$(yosys-config --datdir)/ecp5/cells_bb.v"
+cases="$here/async_control_cases.sv"
+for top in async_decode async_separate; do
+    timeout 300 yosys -q -p "read_slang -v $cells_bb $cases --top $top; synth_ecp5 -top $top -json $build/$top.json" \
+        > "$build/synth_$top.log" 2>&1 || echo "synthesis of $top failed, see $build/synth_$top.log"
+    timeout 300 yosys -q -p "read_slang -v $cells_bb $cases --top $top; proc; opt; write_json $build/${top}_rtl.json" \
+        > "$build/rtl_$top.log" 2>&1 || echo "elaboration of $top failed, see $build/rtl_$top.log"
+done
+expect async_decode_mapped fail 'FAIL request decodes state\[0\], state\[1\].*CLKDIVF divider RST' \
+    "${check[@]}" "$build/async_decode.json" --top async_decode
+expect async_decode_rtl fail 'FAIL request decodes state\[0\], state\[1\].*\$adff' \
+    "${check[@]}" "$build/async_decode_rtl.json" --top async_decode
+expect async_separate_mapped pass '^PASS 2 ' "${check[@]}" "$build/async_separate.json" --top async_separate
+expect async_separate_rtl pass '^PASS 2 ' "${check[@]}" "$build/async_separate_rtl.json" --top async_separate
+
+# unreadable netlists
+head -c 2000 "$build/async_separate.json" > "$build/truncated.json"
+python3 - "$build/async_separate.json" "$build" <<'CUT'
+import json, sys
+source, folder = sys.argv[1:3]
+netlist = json.load(open(source))
+top = netlist["modules"]["async_separate"]
+del top["netnames"]
+json.dump(netlist, open(f"{folder}/no_netnames.json", "w"))
+netlist = json.load(open(source))
+top = netlist["modules"]["async_separate"]
+top["cells"] = {name: cell for name, cell in top["cells"].items() if cell["type"] != "CLKDIVF"}
+for cell in top["cells"].values():
+    cell["parameters"].pop("SRMODE", None)
+json.dump(netlist, open(f"{folder}/no_controls.json", "w"))
+CUT
+expect netlist_missing fail 'cannot be read' "${check[@]}" "$build/missing.json" --top async_separate
+expect netlist_truncated fail 'cannot be read' "${check[@]}" "$build/truncated.json" --top async_separate
+expect netlist_no_netnames fail "no 'netnames' section" "${check[@]}" "$build/no_netnames.json" --top async_separate
+expect netlist_wrong_top fail 'no module brachiopod_top' "${check[@]}" "$build/async_separate.json"
+expect netlist_no_controls fail 'nothing was checked' "${check[@]}" "$build/no_controls.json" --top async_separate
+
 # SIMULATION
 sources=("$here/tb_clock_reset.sv" "$root/rtl/clock_gen.sv" "$root/rtl/domain_resets.sv" "$root/rtl/lib/reset_sync.sv"
          "$root/rtl/lib/bit_sync.sv" "$root/sim/ecp5/EHXPLLL.sv")

@@ -59,7 +59,8 @@ EHXPLLL.sv|start = start + period;|start = start + 1.5 * period;
 CLKDIVF.sv|localparam int HIGH_STEPS = HALF ? 4 : 1;|localparam int HIGH_STEPS = HALF ? 3 : 1;
 DELAYF.sv|count * SIM_TAP_PS|count * 20.0
 DELAYF.sv|assign CFLAG = down ? (count == 0) : (count == 127);|assign CFLAG = down ? (count == 0) : (count == 126);
-IDDR71B.sv|boundary = (boundary + 5) % 7;|boundary = (boundary + 6) % 7;
+IDDR71B.sv|int          step = 5;|int          step = 6;
+IDDR71B.sv|            step = 2;|            step = 3;
 IDDR71B.sv|word[i] = samples[boundary + 7 - i];|word[i] = samples[boundary + 1 + i];
 ODDR71B.sv|Q = shifting[position];|Q = shifting[6 - position];
 ODDRX1F.sv|Q = second_out;|Q = first;

@@ -80,6 +80,12 @@ module tb_ecp5_models;
                       .Q3(receive_word[3]), .Q4(receive_word[4]), .Q5(receive_word[5]),
                       .Q6(receive_word[6]));
 
+    logic [6:0] earlier_word;
+    IDDR71B #(.SIM_ALIGN("EARLIER")) earlier_receiver (
+        .D(delayed), .SCLK(slow_clock), .ECLK(edge_clock), .RST(gearbox_reset), .ALIGNWD(align),
+        .Q0(earlier_word[0]), .Q1(earlier_word[1]), .Q2(earlier_word[2]), .Q3(earlier_word[3]),
+        .Q4(earlier_word[4]), .Q5(earlier_word[5]), .Q6(earlier_word[6]));
+
     // ODDRX1F AND I/O REGISTERS
     logic ddr_out, register_reset = 1'b1;
     logic in_set, in_clear, out_set, out_clear;
@@ -176,6 +182,8 @@ module tb_ecp5_models;
         realtime period, edge_a, edge_z, first_rise, shifted_rise;
         int      latency, found, match_count;
         logic [6:0] previous, current;
+        logic [6:0] earlier_previous, earlier_current;
+        bit         earlier_ok;
         bit      ok;
 
         // PLL FREQUENCIES AND LOCK
@@ -291,6 +299,8 @@ module tb_ecp5_models;
         repeat (6) @(posedge slow_clock);
         #1;
         previous = receive_word;
+        earlier_ok = 1'b1;
+        earlier_previous = earlier_word;
         for (int pulses = 0; pulses < 7; pulses++) begin
             @(posedge slow_clock);
             align <= 1'b1;
@@ -304,8 +314,16 @@ module tb_ecp5_models;
                 $display("  pulse %0d: %b then %b", pulses, previous, current);
             end
             previous = current;
+            earlier_current = earlier_word;
+            if (earlier_current !== rotate_right(earlier_previous, 5)) begin
+                earlier_ok = 1'b0;
+                $display("  pulse %0d, SIM_ALIGN EARLIER: %b then %b", pulses, earlier_previous, earlier_current);
+            end
+            earlier_previous = earlier_current;
         end
         check("iddr71b_alignwd_two_bits_per_pulse", ok, "rotation per pulse is not two bits");
+        check("iddr71b_alignwd_earlier_two_bits_per_pulse", earlier_ok,
+              "rotation per pulse is not two bits the other way");
         release send_word;
 
         // SETUP AND HOLD WINDOW

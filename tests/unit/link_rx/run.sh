@@ -84,6 +84,20 @@ if [ "${1:-}" != "--mutants" ]; then
     simulate words tb_link_rx_words "" $transmitter $receiver "$here/rx_stream_checker.sv" "$here/tb_link_rx_words.sv"
     simulate serial tb_link_rx_serial "+phases=7" $models $transmitter "$root/rtl/lib/reset_sync.sv" $receiver $phy \
         "$here/rx_stream_checker.sv" "$here/tb_link_rx_serial.sv"
+
+    # CUT EYES, ALIGNWD EITHER WAY
+    for direction in later earlier; do
+        name=cut_eyes_$direction
+        arguments="+cut_eyes"
+        [ "$direction" = earlier ] && arguments="$arguments +iddr71b_align_earlier"
+        if [ -x "$build/serial/sim" ]; then
+            timeout 900 "$build/serial/sim" $arguments > "$build/$name.log" 2>&1
+            grep -E '^(FAIL|  )' "$build/$name.log"
+            tally "$name" "$build/$name.log"
+        else
+            result "$name: no serial build" 1
+        fi
+    done
 else
     # PLANTED FAULTS
     # Each line: file, text, replacement, testbench that must fail.

@@ -106,6 +106,44 @@ module tb_link_rx_serial;
         .frame_hint(tx.frame)
     );
 
+    // SAMPLE MARGIN OF LANE 0
+    // The smallest time between an edge clock edge and a data edge at the
+    // lane 0 gearbox, while measuring is set.
+    bit      measuring = 1'b0;
+    realtime last_data_edge = -1.0e9;
+    realtime last_sample = -1.0e9;
+    realtime closest;
+
+    always @(phy.lanes[0].delayed)
+        if (measuring) begin
+            last_data_edge = $realtime;
+            if ($realtime - last_sample < closest)
+                closest = $realtime - last_sample;
+        end
+
+    always @(phy.edge_clock)
+        if (measuring) begin
+            last_sample = $realtime;
+            if ($realtime - last_data_edge < closest)
+                closest = $realtime - last_data_edge;
+        end
+
+    // ALIGNWD pulses of lane 0 after its first eye search reached the last tap
+    bit scanned = 1'b0;
+    int retry_pulses = 0;
+
+    always @(posedge sclk) begin
+        if (reset) begin
+            scanned      <= 1'b0;
+            retry_pulses <= 0;
+        end else begin
+            if (lane_tap[6:0] == 7'd127)
+                scanned <= 1'b1;
+            if (scanned && align[0])
+                retry_pulses <= retry_pulses + 1;
+        end
+    end
+
     // CASES
     task automatic wait_lines(input int lines);
         int target;
@@ -114,7 +152,7 @@ module tb_link_rx_serial;
     endtask
 
     task automatic run_case(input string name, input int phase, input real skew0, input real skew1,
-                           input real skew2, input real skew3);
+                           input real skew2, input real skew3, input real least_margin_ps = 0.0);
         int start_line, first, last, error_line, errors, aligned_line;
 
         rx_hold = 1'b1;
@@ -139,6 +177,10 @@ module tb_link_rx_serial;
         if (aligned !== 1'b1)
             return;
 
+        if (least_margin_ps > 0.0) begin
+            closest = 1.0e9;
+            measuring = 1'b1;
+        end
         stream.clear();
         start_line = tx.line_number;
         wait (stream.placed || tx.line_number > start_line + 2 * V_TOTAL);
@@ -152,6 +194,14 @@ module tb_link_rx_serial;
         errors = stream.check_lines(first, last, 1'b1);
         check({name, "_stream"}, stream.placed && last - first >= LINES_CHECKED - 4 && errors == 0,
               $sformatf("%0d line errors in lines %0d to %0d (placed %0b)", errors, first, last, stream.placed));
+        if (least_margin_ps > 0.0) begin
+            measuring = 1'b0;
+            check({name, "_lane0_margin"}, closest >= least_margin_ps * 1ps,
+                  $sformatf("lane 0 samples %0.0f ps from a data edge at tap %0d, at least %0.0f ps expected",
+                            closest / 1ps, lane_tap[6:0], least_margin_ps));
+            $display("  %s: lane 0 at tap %0d samples %0.0f ps from the nearest data edge", name, lane_tap[6:0],
+                     closest / 1ps);
+        end
         $display("  %s: aligned in %0d lines, taps %0d %0d %0d %0d, slips %0d %0d %0d %0d, word delays %0d %0d %0d %0d",
                  name, aligned_line, lane_tap[6:0], lane_tap[13:7], lane_tap[20:14], lane_tap[27:21],
                  lane_slips[2:0], lane_slips[5:3], lane_slips[8:6], lane_slips[11:9],
@@ -165,6 +215,26 @@ module tb_link_rx_serial;
             phases = 7;
 
         wait (pll_locked === 1'b1);
+
+        // CUT EYES
+        // Lane 0 lags by a word and a fraction of a bit, so the eye that the
+        // word search finds is cut at one end of the tap range (70 to 127 at a
+        // lag of 7.17 bits, 0 to 64 at 8.085). With ALIGNWD moving the boundary
+        // earlier, the search one bit over finds no good tap at all.
+        if ($test$plusargs("cut_eyes")) begin
+            string names [2] = '{"cut_high", "cut_low"};
+            real   lags [2] = '{7.17, 8.085};
+            which = $test$plusargs("iddr71b_align_earlier") ? "earlier" : "later";
+            for (int k = 0; k < 2; k++) begin
+                run_case($sformatf("alignwd_%s_%s", which, names[k]), 0,
+                         lags[k] * BIT_PS, 0.0, 0.31 * BIT_PS, 0.62 * BIT_PS, 700.0);
+                check($sformatf("alignwd_%s_%s_retried", which, names[k]), retry_pulses > 0,
+                      "lane 0 sent no ALIGNWD pulse after its first eye search, so its eye was not cut");
+            end
+            $display("%0d passed, %0d failed", passed, failed);
+            $finish;
+        end
+
         for (int phase = 0; phase < phases; phase++) begin
             run_case($sformatf("phase%0d_sub_bit_skew", phase), phase,
                      0.0, 0.31 * BIT_PS, 0.62 * BIT_PS, 0.87 * BIT_PS);
