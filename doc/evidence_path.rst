@@ -150,42 +150,73 @@ A word holds 8 pixels of one row (pixel 0 in bits 3:0), and a row is ``C = W/8``
 words. Both words of a block column are complete together. The even word is
 written at once and the odd word one clock later from a hold register.
 
-The rows are stored back to back in a RAM of 1024 words of 32 bits (two
-DP16KD), and a row that would pass the end of the RAM starts again at 0. The
-RAM holds ``N = floor(1024 / C)`` rows, which is 4 rows (2 pairs) at full width,
-32 rows at ``W = 256`` and 128 rows at ``W = 64``.
+The rows are stored back to back in a ring of 1024 words of 32 bits (two
+DP16KD). A row that reaches the end of the RAM continues at word 0, and each
+word is freed as soon as it is read.
 
-* A pair takes two rows when its first pixel arrives. A pair that finds no
-  two free rows is dropped whole and ``overflow`` pulses, so the other rows
-  stay in order. An assertion stops on it in simulation.
+* A pair takes ``2C`` words when its first pixel arrives. A pair that finds
+  fewer free words is dropped whole and ``overflow`` pulses, so the other
+  rows stay in order. An assertion stops on it in simulation.
 * The rows of a pair are sent once its last odd word is written, row ``y``
-  first, then row ``y + 1``, with ``path_mask_last`` on word ``C - 1``. The first
-  word leaves about 11 clocks after the last pixel of the pair leaves
-  ``ssd_path``.
+  first, then row ``y + 1``, with ``path_mask_last`` on word ``C - 1``. The
+  first word is read from the RAM 3 clocks after the last pixel of the pair
+  reaches ``mask_pack`` and is offered 2 clocks later, which is 11 clocks
+  after that pixel leaves ``ssd_path``.
 * The output is a two-entry queue of registers, so the RAM can be read every
   clock while ``path_mask_ready`` stays high.
 
 Depth
 ~~~~~
 
-At full width a pair needs the two rows of the pair two before it. Pairs
-start at least ``W`` clocks apart, and a pair's rows are complete about
-``W + 3`` clocks after its start. Sending them at one word a clock takes
-``2C``, so the downstream may hold ``path_mask_ready`` low for
+The downstream may hold ``path_mask_ready`` low for
 
 .. code-block:: text
 
-   2W - (W + 3) - 2C = 0.75 W - 3 clocks
+   W - 2C - 3 = 0.75 W - 3 clocks
 
-in each pair, which is 1,437 clocks (16.0 us) at full width. The downstream
-is the mask write FIFO of the memory system (512 words, two rows), which
-takes both rows of a pair at once when it is empty. We estimate that a row
-in it is written within about 5.6 us: a warp read burst in progress, a
-display burst ahead of it, two owed refreshes, and its own burst of 240 words
-at 133.3 MHz (1.8 us). The burst overheads and the refresh time are assumed
-figures. The stall seen here therefore stays near 500 core clocks, against
-1,437 allowed. At 1080p60 pairs also come 2,667 clocks apart, except for the
-last 10 pairs of a frame.
+between the first pixels of two pairs at the inputs of the unit, which is
+1,437 clocks (16.0 us) at full width. Pairs come at least ``W`` clocks apart
+and a pair takes ``2C`` clocks to send, so each pair leaves 3 clocks spare.
+
+The ring holds what such stalls leave unsent. Let ``A`` be the clocks from a
+pair's first pixel at the inputs to its first pixel at ``mask_pack`` (6 here,
+51 in the refine path). With pairs back to back, pair ``p`` can be offered
+from ``W + 4`` clocks after it reaches ``mask_pack``, and pair ``p + 2``
+takes its words ``W - 4`` clocks later. Ready can be low in that time for a
+whole stall and for the first ``A`` clocks of the next one, so
+
+.. code-block:: text
+
+   words of pair p sent   >= (W - 4) - (0.75 W - 3) - A = 2C - A - 1
+   words of pair p held   <= A + 1
+
+A backlog carried through several pairs shrinks by 3 words a pair, and pairs
+further apart only add clocks. When pair ``p + 2`` arrives, the ring holds
+the ``2C`` words of pair ``p + 1`` and at most ``A + 1`` of pair ``p``, and
+it needs ``2C`` more:
+
+.. code-block:: text
+
+   4C + A + 1 <= 1024
+
+At full width this is 967 words here and 1,012 in the refine path. It holds
+for every width of the specification (``C`` up to 240), and at full width for
+``A`` up to 63.
+
+Sending earlier cannot replace this room. A pair is complete in the RAM
+``A + W + 2`` clocks after its first pixel at the inputs, so even a send that
+starts at once leaves up to ``A - 1`` words for the next stall, and four
+whole rows at full width have no space for them. Freeing word by word keeps
+them in the 64 words that four rows leave over.
+
+The downstream is the mask write FIFO of the memory system (512 words, two
+rows), which takes both rows of a pair at once when it is empty. We estimate
+that a row in it is written within about 5.6 us: a warp read burst in
+progress, a display burst ahead of it, two owed refreshes, and its own burst
+of 240 words at 133.3 MHz (1.8 us). The burst overheads and the refresh time
+are assumed figures. The stall seen here therefore stays near 500 core
+clocks, against 1,437 allowed. At 1080p60 pairs also come 2,667 clocks
+apart, except for the last 10 pairs of a frame.
 
 Ports
 -----
@@ -372,9 +403,23 @@ pressure, ``overflow`` and ``sign_late``.
      - 971
      - random
      - 1678
+   * - 11
+     - 1920 x 40
+     - as 1, (300, 7, 100), so the last 10 pairs come back to back
+     - 1334
+     - stalls of ``0.75 W - 3`` clocks in pairs 13 to 16
+     - 2971
+   * - 12
+     - 64 x 64
+     - as 1, (1000, 4, 40)
+     - 43
+     - a stall of ``0.75 W - 3`` clocks in every pair
+     - 54
 
 Random ready is low in one clock of four, with a stall of 400 clocks every
-3,000 clocks. Frame 0 uses the register values that the model's command line
+3,000 clocks. A stall holds ready low for exactly ``0.75 W - 3`` clocks once
+in each listed pair, starting 101, 312, 65 and 1 clocks (scaled to the width)
+after the pair's first pixel, and high otherwise. Frame 0 uses the register values that the model's command line
 writes into its manifest. Frames 5 and 6 expect all-clear masks, which the model gives for a forced
 clear and for a pair without valid previous luma. After the reset in frame 7
 no word may come until the next frame, and ``path_mask_valid`` must be low
@@ -418,7 +463,7 @@ match the model.
      - a vector ring of 8 block rows instead of 16
      - reads of overwritten rows
 
-The last run gave ``39 passed, 0 failed``: lint, 27 checks of the clean
+The last run gave ``43 passed, 0 failed``: lint, 31 checks of the clean
 Verilator run, 10 faults caught, and the clean Icarus run. The whole script
 takes about 90 s on two cores.
 
@@ -438,25 +483,26 @@ Resources and timing
      - Flip-flops
      - DP16KD
      - Fmax out of context
-   * - 1,068
-     - 299
-     - 1,666
-     - 1,537
+   * - 1,021
+     - 286
+     - 1,593
+     - 1,508
      - 3
-     - 157.9 MHz (target 120, seed 1, placer ``static``)
+     - 149.7 MHz (target 120, seed 1, placer ``static``)
 
 Two DP16KD hold the row RAM and one holds the sign store. The largest share
 of the flip-flops is the window of the sliding sums (17 columns of 23 bits).
-The first run reached 116.7 MHz. Its critical path was the two chained
-successors of the row ring pointer, which are now registered, because a
-pointer moves at most once in 8 clocks. The out-of-context figure screens the
+The worst path runs in the divergence engine, from its last block row
+through the launch compare to the reset of the column flag (6.68 ns on seed
+1). Seeds 2 and 3 reach 143.6 and 143.2 MHz on the same path. The
+out-of-context figure screens the
 unit and does not predict the full image.
 
 Not done
 --------
 
-* The unit is not yet wired into ``brachiopod_core``, so no top-level test
-  drives it.
+* The core fits this unit only with ``PIXEL_PATH`` 1. The image and every
+  top-level test use ``refine_path``, so no top-level test drives it.
 * The guide luma outputs of ``ssd_path`` are not taken, since evidence mode
   does not use them.
 * A frame that ends with rows still held is cut without a flag (see Frame

@@ -73,6 +73,14 @@ clock as its blended score, which is what the vote requires. The divergence
 reads its vectors from the vector buffer's own port, as in the evidence
 path.
 
+``mask_pack`` takes the first pixel of pair ``y`` 51 clocks (1 + 5 + 18 +
+27) after the first pixel of pair ``y + 4`` enters the unit, and the 4 pairs
+that the vote flushes at the end of a frame follow ``W`` clocks apart. So
+``A`` is 51 in the ring size (Evidence path, Depth), and at full width the
+ring holds at most 1,012 of its 1,024 words when a pair arrives, with
+``path_mask_ready`` low for the whole allowance of ``0.75 W - 3`` clocks in
+every pair.
+
 Clear rules
 -----------
 
@@ -344,14 +352,24 @@ low at each ``frame_start``, and that ``overflow``, ``sign_late`` and
      - none, then mask 1
      - 971, 40
      - always, random
+   * - 9
+     - mask 1 of the ``mixed`` sequence, register defaults
+     - none
+     - 1334, 24
+     - stalls of ``0.75 W - 3`` clocks in pairs 13 to 16
 
 The small run is masks 1 to 3 of a 64 x 16 ``contrast`` sequence with weight
-12 and edge threshold 40, on lines of 120 clocks. The fastest lines of the
+12 and edge threshold 40, on lines of 120 clocks, and a fourth frame with a
+stall of ``0.75 W - 3`` clocks in every pair. The fastest lines of the
 full-width frames (971 clocks, the fastest that ``ssd_path`` accepts) need 40
 blanking lines, because the margin formula above is negative there with 24.
 
 Random ready is low in one clock of four, with a stall of 400 clocks every
-3,000 clocks. Prior rows start 20 to 500 clocks after their request and have
+3,000 clocks. A stall frame holds ready low for exactly ``0.75 W - 3`` clocks
+once in each listed pair, starting 101, 312, 65 and 1 clocks (scaled to the
+width) after the pair reaches the unit's row RAM, and high otherwise. At
+full width the last pairs of the frame come back to back, so these stalls
+are the allowance of Evidence path (Depth) in the case that fills the RAM. Prior rows start 20 to 500 clocks after their request and have
 a beat in 75% of clocks. Frames 7 and 8 use 20 to 300 clocks and 60%, and
 the small run 5 to 60 clocks and 60%.
 
@@ -383,9 +401,9 @@ the small run 5 to 60 clocks and 60%.
    * - ``luma_early`` (RTL)
      - delay line of 4 stages instead of 5
 
-The last run gave ``81 passed, 0 failed``: the case script, three lints, 34
-checks of the full-width run, 16 of the small run, 9 input faults and 2
-planted faults caught, and 16 checks of the small run in Icarus. Every mask
+The last run gave ``90 passed, 0 failed``: the case script, three lints, 37
+checks of the full-width run, 19 of the small run, 9 input faults and 2
+planted faults caught, and 19 checks of the small run in Icarus. Every mask
 word matched the model. The whole script takes about 4 minutes on two cores.
 
 .. list-table:: Measured tail, clocks after the last word of the last row
@@ -428,11 +446,11 @@ the flow's own script):
      - Flip-flops
      - DP16KD
      - MULT18X18D
-   * - 8,205
-     - 2,684
-     - 13,573
-     - 439
-     - 11,329
+   * - 8,169
+     - 2,672
+     - 13,513
+     - 429
+     - 11,300
      - 55
      - 0
 
@@ -440,25 +458,24 @@ The block RAMs are the 34 of the warp cache, the 18 of the vote lines and the
 3 of the evidence path (row RAM and sign store). The blend needs no
 multiplier. The plan allowed 8,000 LUTs and 33 block RAMs for the warp and
 11,000 LUTs and about 24 block RAMs for the vote, 19,000 LUTs in all, against
-13,573 here with the evidence path included.
+13,513 here with the evidence path included.
 
 .. code-block:: text
 
    make -f flow/flow.mk ooc UNIT=refine_path UNIT_FILES=rtl/pixel/refine_path.f THREADS=1 BUILD=<folder>
 
-Out of context at 120 MHz, seed 1 (placer ``static``) reaches 146.1 MHz.
-After packing nextpnr counts 16,155 logic cells (TRELLIS_COMB, 19% of the
-device), 11,329 flip-flops and 55 DP16KD. The worst path (6.84 ns) runs
-from the row ``y`` at stage 0 of ``mask_warp`` through the compare of the rows
-done with ``min(y + 34, H)`` into ``cache_late``. Only one seed was run. Out of
+Out of context at 120 MHz, seed 1 (placer ``static``) reaches 143.0 MHz and
+seed 2 139.4 MHz. After packing nextpnr counts 16,085 logic cells
+(TRELLIS_COMB, 19% of the device), 11,300 flip-flops and 55 DP16KD. The worst
+path on seed 1 (6.99 ns) runs from the row ``y`` at stage 0 of ``mask_warp``
+through the compare of the rows done with ``min(y + 34, H)`` into
+``cache_late``. Two seeds were run. Out of
 context the clock runs on fabric routing, so this screens the unit and does
 not predict the full image.
 
 Not done
 --------
 
-* The unit is not yet wired into ``brachiopod_core``, so no top-level test
-  drives it, and ``busy`` is not yet used by the sequencer.
 * The testbench models ``ssd_path`` and the warp memory from their documented
   timing. Their own outputs are not simulated together with this unit.
 * Block record timing on the divergence port is not checked here. The

@@ -22,45 +22,25 @@ module mask_pack (
     localparam int ADDRESS_BITS = 10;
     localparam logic [ADDRESS_BITS:0] CAPACITY = 11'd1024;
 
-    // ROW RING
-    // Rows sit back to back, each row_words long, and a row that would run
-    // past the end of the RAM starts again at 0. A pair takes two rows at
-    // pair start, so a narrow frame has many more rows in hand than a wide one.
+    // WORD RING
+    // Rows sit back to back and wrap at the end of the RAM. Words are freed
+    // one at a time as they are read, because the backlog that a stall leaves
+    // must fit in the 64 words that four full-width rows leave over.
     logic [ADDRESS_BITS-1:0] write_base;
-    logic [ADDRESS_BITS-1:0] read_base;
-    logic [7:0]              rows_held;    // allocated and not yet read out
+    logic [ADDRESS_BITS:0]   free_words;
     logic [7:0]              rows_ready;   // complete and not yet read out
+    logic [8:0]              pair_words;
     logic [ADDRESS_BITS-1:0] even_base;
     logic [ADDRESS_BITS-1:0] odd_base;
-    logic [ADDRESS_BITS-1:0] after_even;
-    logic [ADDRESS_BITS-1:0] after_odd;
-    logic [ADDRESS_BITS-1:0] after_read;
     logic                    room;
     logic                    taking;       // the pair in progress is being stored
     logic                    allocate;
     logic                    drop;
 
-    function automatic logic [ADDRESS_BITS-1:0] next_row(input logic [ADDRESS_BITS-1:0] base,
-                                                         input logic [7:0] words);
-        logic [ADDRESS_BITS+1:0] end_of_next;
-        end_of_next = {2'b00, base} + {3'd0, words, 1'b0};
-        return (end_of_next > {1'b0, CAPACITY}) ? '0 : base + {2'd0, words};
-    endfunction
-
-    // The successors are registered. They settle two clocks after a pointer
-    // moves, and a pointer moves at most once in 8 clocks (a row has at least
-    // 8 words and a pair at least 64 pixels).
-    always_ff @(posedge clk) begin
-        after_even <= next_row(write_base, row_words);
-        after_odd  <= next_row(after_even, row_words);
-        after_read <= next_row(read_base, row_words);
-    end
-
-    // Two free rows are left when neither the first nor the second row of the
-    // pair lands on the oldest held row.
-    assign room     = rows_held == 8'd0 || (write_base != read_base && after_even != read_base);
-    assign allocate = in_valid && in_pair_start && room;
-    assign drop     = in_valid && in_pair_start && !room;
+    assign pair_words = {row_words, 1'b0};
+    assign room       = free_words >= {2'b00, pair_words};
+    assign allocate   = in_valid && in_pair_start && room;
+    assign drop       = in_valid && in_pair_start && !room;
 
     // WORD ASSEMBLY
     // Both words of a column are complete together. The even word is written
@@ -102,7 +82,7 @@ module mask_pack (
             if (allocate) begin
                 taking    <= 1'b1;
                 even_base <= write_base;
-                odd_base  <= after_even;
+                odd_base  <= write_base + {2'd0, row_words};
             end else if (drop || (in_valid && in_pair_end))
                 taking <= 1'b0;
             write_even <= in_valid && in_x[2:0] == 3'd7 && taking;
@@ -142,23 +122,24 @@ module mask_pack (
 
     assign pop      = mask_valid && mask_ready;
     assign ram_read = rows_ready != 8'd0 && (2'(queued - 2'(pop)) + 2'(read_pending)) < 2'd2;
-    assign ram_read_address = read_base + {2'd0, read_word};
     assign read_last = read_word == row_words - 8'd1;
     assign row_read  = ram_read && read_last;
 
     always_ff @(posedge clk)
         if (reset || frame_start) begin
-            read_word    <= '0;
-            read_pending <= 1'b0;
+            read_word        <= '0;
+            ram_read_address <= '0;
+            read_pending     <= 1'b0;
         end else begin
             read_pending      <= ram_read;
             read_pending_last <= read_last;
-            if (ram_read)
-                read_word <= read_last ? 8'd0 : read_word + 8'd1;
+            if (ram_read) begin
+                read_word        <= read_last ? 8'd0 : read_word + 8'd1;
+                ram_read_address <= ram_read_address + 10'd1;
+            end
         end
 
-    // Ring pointers and counts move on pair start, on the odd word of a pair's
-    // last column, and on the read of a row's last word.
+    // RING COUNTS
     logic pair_done;
 
     assign pair_done = write_odd && last_odd;
@@ -166,15 +147,12 @@ module mask_pack (
     always_ff @(posedge clk)
         if (reset || frame_start) begin
             write_base <= '0;
-            read_base  <= '0;
-            rows_held  <= '0;
+            free_words <= CAPACITY;
             rows_ready <= '0;
         end else begin
             if (allocate)
-                write_base <= after_odd;
-            if (row_read)
-                read_base <= after_read;
-            rows_held  <= rows_held + (allocate ? 8'd2 : 8'd0) - (row_read ? 8'd1 : 8'd0);
+                write_base <= write_base + {1'b0, pair_words};
+            free_words <= free_words - (allocate ? {2'b00, pair_words} : '0) + {{ADDRESS_BITS{1'b0}}, ram_read};
             rows_ready <= rows_ready + (pair_done ? 8'd2 : 8'd0) - (row_read ? 8'd1 : 8'd0);
         end
 

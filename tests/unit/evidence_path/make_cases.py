@@ -12,7 +12,7 @@ from brachiopod_model.registers import Registers
 SSD_MAX = 25 * 255 * 255
 PLAN_FIELDS = ("width", "height", "line_time", "span", "blank", "first_line",
                "ssd_threshold", "ssd_shift", "div_threshold", "force_all_clear",
-               "mask_valid", "ready_mode", "reset_at", "reset_before", "cut_at")
+               "mask_valid", "ready_mode", "reset_at", "reset_before", "cut_at", "stall_first", "stall_last")
 
 # x codes (8 bits) and y codes (7 bits) round zero, the clamp limits and beyond
 X_CODES = [0x00, 0x01, 0xFF, 0x02, 0xFE, 0x3F, 0x40, 0x41, 0x7F, 0xC1, 0xC0, 0xBF, 0x80, 0x20, 0xE0]
@@ -135,14 +135,15 @@ def write_frame(folder, index, forward, backward, codes, registers, mask_valid, 
 
 
 def timing(width, line_time=None, span=None, blank=24, first_line=2, ready_mode=1, reset_at=0xFFFFFFFF,
-           reset_before=0, cut_at=0xFFFFFFFF):
+           reset_before=0, cut_at=0xFFFFFFFF, stalls=(0, -1)):
     # The fastest input that the error path accepts: two rows in no less than W
     # clocks, and a row start W + 33 clocks after the end of the row three before.
     fastest = width // 2 + 11
     line_time = line_time or fastest
     span = span or width // 2
     return dict(line_time=line_time, span=span, blank=blank, first_line=first_line, ready_mode=ready_mode,
-                reset_at=reset_at, reset_before=reset_before, cut_at=cut_at)
+                reset_at=reset_at, reset_before=reset_before, cut_at=cut_at, stall_first=stalls[0],
+                stall_last=stalls[1] & 0xFFFFFFFF)
 
 
 def main():
@@ -198,6 +199,19 @@ def main():
     plan.append(write_frame(args.folder, len(plan), forward, backward, codes, scene_registers, True,
                             timing(1920, line_time=1334, span=1164, cut_at=reset_at)))
     plan.append(write_frame(args.folder, len(plan), *edges[0], True, timing(1920)))
+
+    # STALLS UP TO THE ALLOWANCE
+    # Ready low for 0.75 W - 3 clocks once in each of pairs 13 to 16 of a
+    # full-width frame, where the last 10 pairs come back to back, and once in
+    # every pair of a narrow frame.
+    for width, height, registers, stalls, first_line in (
+            (1920, 40, Registers(SSD_THRESHOLD=300, SSD_SHIFT=7, DIV_THRESHOLD=100), (13, 16), 2),
+            (64, 64, Registers(SSD_THRESHOLD=1000, SSD_SHIFT=4, DIV_THRESHOLD=40), (0, 31), 0)):
+        stall_codes = edge_vectors(rng, height // 8, width // 8)
+        stall_forward, stall_backward = edge_ssds(rng, height, width, registers.SSD_THRESHOLD, registers.SSD_SHIFT)
+        line = dict(line_time=1334, span=1164) if width == 1920 else {}
+        plan.append(write_frame(args.folder, len(plan), stall_forward, stall_backward, stall_codes, registers, True,
+                                timing(width, first_line=first_line, ready_mode=2, stalls=stalls, **line)))
 
     with open(os.path.join(args.folder, "plan.hex"), "w") as handle:
         for row in plan:

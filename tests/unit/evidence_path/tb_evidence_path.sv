@@ -6,7 +6,7 @@ module tb_evidence_path;
     localparam int MAX_PIXELS = 1920 * 64;
     localparam int MAX_BLOCKS = MAX_PIXELS / 64;
     localparam int MAX_ROWS   = 160;
-    localparam int FIELDS     = 15;
+    localparam int FIELDS     = 17;
     localparam int MAX_FRAMES = 16;
 
     // FAULTS
@@ -97,6 +97,7 @@ module tb_evidence_path;
     // clocks after row min(y + 19, H - 1) ends, or straight after pair y - 2.
     int W, H, C, R;
     int line_time, span, blank, first_line, ready_mode, reset_at, cut_at;
+    int stall_first, stall_last;
     int cycle;
     int pair_at [MAX_ROWS];
     int record_at [MAX_ROWS];
@@ -177,14 +178,33 @@ module tb_evidence_path;
     logic        ready;
     logic        was_reset = 1'b0;
 
+    // ALLOWED STALLS
+    // Ready low for exactly 0.75 W - 3 clocks once in each of the pairs
+    // stall_first to stall_last, the most the downstream may take. The
+    // offsets from the first pixel of the pair are those of a 1920 wide frame,
+    // scaled to the width.
+    int stall_offsets [4] = '{101, 312, 65, 1};
+
+    function automatic bit allowed_stall(input int at);
+        int start;
+        for (int p = stall_first; p <= stall_last && p < H / 2; p++) begin
+            start = pair_at[p] + stall_offsets[(p - stall_first) % 4] * W / 1920;
+            if (at >= start && at < start + 3 * W / 4 - 3)
+                return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
     always @(negedge clk) begin
         lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
 
-        // ready: 0 always, 1 random with a stall of 400 clocks every 3000
+        // ready: 0 always, 1 random with a stall of 400 clocks every 3000, 2 the allowed stalls only
         if (fault == "long_stall" && cycle >= long_stall_at && cycle < long_stall_at + 3 * W)
             ready = 1'b0;
         else if (ready_mode == 0)
             ready = 1'b1;
+        else if (ready_mode == 2)
+            ready = !allowed_stall(cycle);
         else if (stall_left > 0) begin
             ready = 1'b0;
             stall_left <= stall_left - 1;
@@ -304,6 +324,8 @@ module tb_evidence_path;
         ready_mode = int'(plan[base + 11]);
         reset_at   = (plan[base + 12] == '1) ? 32'h7FFFFFFF : int'(plan[base + 12]);
         cut_at     = (plan[base + 14] == '1) ? 32'h7FFFFFFF : int'(plan[base + 14]);
+        stall_first = int'(plan[base + 15]);
+        stall_last  = int'(plan[base + 16]);
         C          = W / 8;
         R          = H / 8;
         $readmemh($sformatf("%s/ssd_f_%0d.hex", cases, frame), ssd_f, 0, W * H - 1);

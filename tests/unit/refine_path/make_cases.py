@@ -12,7 +12,7 @@ from brachiopod_model.registers import Registers, square_shape
 PLAN_FIELDS = ("width", "height", "line_time", "span", "blank", "first_line", "ssd_threshold", "ssd_shift",
                "div_threshold", "blend_weight", "edge_threshold", "force_all_clear", "mask_valid",
                "prior_present", "ready_mode", "guide_low", "guide_high", "vote_low", "vote_high",
-               "latency_low", "latency_high", "valid_percent")
+               "latency_low", "latency_high", "valid_percent", "stall_first", "stall_last")
 
 
 def port_words(codes, bwd_negate):
@@ -80,13 +80,15 @@ def write_frame(folder, index, prepared, codes, registers, prior, expected, timi
     return [plan[name] for name in PLAN_FIELDS]
 
 
-def timing(width, line_time=None, span=None, blank=24, first_line=0, ready_mode=1, latency=(20, 500, 75)):
+def timing(width, line_time=None, span=None, blank=24, first_line=0, ready_mode=1, latency=(20, 500, 75),
+           stalls=(0, -1)):
     # Without line_time, the fastest input that the error path accepts.
     line_time = line_time or width // 2 + 11
     span = span or width // 2
     low, high, valid_percent = latency
     return dict(line_time=line_time, span=span, blank=blank, first_line=first_line, ready_mode=ready_mode,
-                latency_low=low, latency_high=high, valid_percent=valid_percent)
+                latency_low=low, latency_high=high, valid_percent=valid_percent, stall_first=stalls[0],
+                stall_last=stalls[1] & 0xFFFFFFFF)
 
 
 def cleared_evidence_mask(prepared, registers, prior):
@@ -163,6 +165,11 @@ def full_cases(folder, seed):
         plan.append(write_frame(folder, len(plan), prepared, codes, tuned, prior, expected,
                                 timing(1920, blank=40, ready_mode=index - 1, latency=(20, 300, 60))))
         prior = expected
+
+    # STALLS UP TO THE ALLOWANCE IN PAIRS 13 TO 16, WHICH COME BACK TO BACK
+    prepared, codes, expected = scene.pair(1, defaults, None)
+    plan.append(write_frame(folder, len(plan), prepared, codes, defaults, None, expected,
+                            timing(1920, **line_1080p, ready_mode=2, stalls=(13, 16))))
     write_plan(folder, plan)
 
 
@@ -179,6 +186,11 @@ def small_cases(folder, seed):
         plan.append(write_frame(folder, len(plan), prepared, codes, registers, prior, expected,
                                 timing(64, line_time=120, ready_mode=index % 2, latency=(5, 60, 60))))
         prior = expected
+
+    # STALLS UP TO THE ALLOWANCE IN EVERY PAIR
+    prepared, codes, expected = scene.pair(1, registers, None)
+    plan.append(write_frame(folder, len(plan), prepared, codes, registers, None, expected,
+                            timing(64, line_time=120, ready_mode=2, stalls=(0, 7), latency=(5, 60, 60))))
     write_plan(folder, plan)
 
 

@@ -6,7 +6,7 @@ module tb_refine_path;
     localparam int MAX_PIXELS = 1920 * 48;
     localparam int MAX_BLOCKS = MAX_PIXELS / 64;
     localparam int MAX_ROWS   = 64;
-    localparam int FIELDS     = 22;
+    localparam int FIELDS     = 24;
     localparam int MAX_FRAMES = 16;
     localparam int QUEUE      = 8;
 
@@ -126,6 +126,7 @@ module tb_refine_path;
     int W, H, C, R;
     int line_time, span, blank, first_line, ready_mode;
     int latency_low, latency_high, valid_percent;
+    int stall_first, stall_last;
     int present;
     int pair_at [MAX_ROWS];
     int frame_clocks;
@@ -229,12 +230,40 @@ module tb_refine_path;
     logic [31:0] held_data;
     logic        ready;
 
+    // ALLOWED STALLS
+    // Ready low for exactly 0.75 W - 3 clocks once in each of the pairs
+    // stall_first to stall_last, timed from the clock in which the pair would
+    // reach the mask rows of the evidence path. The vote gives pair p with
+    // pair p + 4, and its columns reach the mask rows 51 clocks after they
+    // leave the error path, against 6 in the evidence path, so the stalls
+    // fall on the rows as they do there. The offsets are those of a 1920
+    // wide frame, scaled to the width.
+    int stall_offsets [4] = '{101, 312, 65, 1};
+
+    function automatic int rows_pair_at(input int p);
+        if (p + 4 < H / 2)
+            return pair_at[p + 4] + 45;
+        return pair_at[H / 2 - 1] + (p + 4 - (H / 2 - 1)) * W + 45;
+    endfunction
+
+    function automatic bit allowed_stall(input int at);
+        int start;
+        for (int p = stall_first; p <= stall_last && p < H / 2; p++) begin
+            start = rows_pair_at(p) + stall_offsets[(p - stall_first) % 4] * W / 1920;
+            if (at >= start && at < start + 3 * W / 4 - 3)
+                return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
     always @(negedge clk) begin
         lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
 
-        // ready: 0 always, 1 random with a stall of 400 clocks every 3000
+        // ready: 0 always, 1 random with a stall of 400 clocks every 3000, 2 the allowed stalls only
         if (ready_mode == 0)
             ready = 1'b1;
+        else if (ready_mode == 2)
+            ready = !allowed_stall(cycle);
         else if (stall_left > 0) begin
             ready = 1'b0;
             stall_left <= stall_left - 1;
@@ -344,6 +373,8 @@ module tb_refine_path;
         latency_low   = int'(plan[base + 19]);
         latency_high  = int'(plan[base + 20]);
         valid_percent = int'(plan[base + 21]);
+        stall_first   = int'(plan[base + 22]);
+        stall_last    = int'(plan[base + 23]);
         C             = W / 8;
         R             = H / 8;
         if (queue_count != 0 || serving)
