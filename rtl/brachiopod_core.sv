@@ -199,10 +199,9 @@ module brachiopod_core #(
     logic        loss_pulse, relock_pulse, link_aligned, link_locked;
     logic        frame_start_event, mem_ready;
     logic        disp_underflow_core, disp_repeat_core, disp_refined_core;
-    logic        mem_skip, mem_writer_drop;
+    logic        mem_skip, mem_writer_drop, mask_complete_pulse;
     logic        count_frame_in, count_mask_written, count_damaged, count_bad_line;
     logic [15:0] mask_latency;
-    logic        mask_latency_pulse;
     logic        path_overrun, path_overflow, path_sign_late, path_cache_late;
 
     spi_regs registers (
@@ -228,7 +227,7 @@ module brachiopod_core #(
         .damaged_frame_event (count_damaged),
         .disp_repeat_event   (disp_repeat_core),
         .disp_skip_event     (mem_skip),
-        .mask_done           (mask_latency_pulse),
+        .mask_done           (count_mask_written),
         .mask_latency        (mask_latency),
         .lane_status0        (lane_status_core[15:0]),
         .lane_status1        (lane_status_core[31:16]),
@@ -298,13 +297,14 @@ module brachiopod_core #(
     );
 
     // FRAME SEQUENCER
-    logic        luma_wr_valid, luma_wr_ready, luma_wr_last;
+    logic        luma_wr_valid, luma_wr_ready, luma_wr_last, luma_wr_first;
     logic [31:0] luma_wr_data;
+    logic [10:0] luma_wr_level;
     logic        prev_req_valid, prev_req_ready;
     logic [10:0] prev_req_row;
     logic        prev_rd_valid, prev_rd_ready, prev_rd_last;
     logic [31:0] prev_rd_data;
-    logic        mask_wr_valid, mask_wr_ready, mask_wr_last;
+    logic        mask_wr_valid, mask_wr_ready, mask_wr_last, mask_wr_first;
     logic [31:0] mask_wr_data;
     logic        warp_req_valid, warp_req_ready;
     logic [10:0] warp_req_row;
@@ -343,6 +343,7 @@ module brachiopod_core #(
         .height              (height),
         .line_time           (line_time),
         .mask_timeout        (mask_timeout),
+        .mem_ready           (mem_ready),
         .rx_valid            (rx_valid),
         .rx_ready            (rx_ready),
         .rx_data             (rx_data),
@@ -396,6 +397,8 @@ module brachiopod_core #(
         .luma_wr_ready       (luma_wr_ready),
         .luma_wr_data        (luma_wr_data),
         .luma_wr_last        (luma_wr_last),
+        .luma_wr_first       (luma_wr_first),
+        .luma_wr_level       (luma_wr_level),
         .prev_req_valid      (prev_req_valid),
         .prev_req_ready      (prev_req_ready),
         .prev_req_row        (prev_req_row),
@@ -407,6 +410,7 @@ module brachiopod_core #(
         .mask_wr_ready       (mask_wr_ready),
         .mask_wr_data        (mask_wr_data),
         .mask_wr_last        (mask_wr_last),
+        .mask_wr_first       (mask_wr_first),
         .warp_req_valid      (warp_req_valid),
         .warp_req_ready      (warp_req_ready),
         .warp_req_row        (warp_req_row),
@@ -424,13 +428,15 @@ module brachiopod_core #(
         .answer_ok           (answer_ok),
         .answer_frame        (answer_frame),
         .count_frame_in      (count_frame_in),
-        .count_mask_written  (count_mask_written),
         .count_damaged       (count_damaged),
         .count_bad_line      (count_bad_line),
-        .mask_latency        (mask_latency),
-        .mask_latency_pulse  (mask_latency_pulse)
+        .mask_latency        (mask_latency)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // MASKS_WRITTEN counts the masks that the memory made complete, and
+    // MASK_LATENCY is taken with each of them.
+    assign count_mask_written = mask_complete_pulse;
 
     // PIXEL PATH
     // A loss leaves rows owed by the memory unanswered, so the path is reset
@@ -678,6 +684,8 @@ module brachiopod_core #(
         .luma_wr_ready     (luma_wr_ready),
         .luma_wr_data      (luma_wr_data),
         .luma_wr_last      (luma_wr_last),
+        .luma_wr_first     (luma_wr_first),
+        .luma_wr_level     (luma_wr_level),
         .prev_req_valid    (prev_req_valid),
         .prev_req_ready    (prev_req_ready),
         .prev_req_row      (prev_req_row),
@@ -689,6 +697,7 @@ module brachiopod_core #(
         .mask_wr_ready     (mask_wr_ready),
         .mask_wr_data      (mask_wr_data),
         .mask_wr_last      (mask_wr_last),
+        .mask_wr_first     (mask_wr_first),
         .warp_req_valid    (warp_req_valid),
         .warp_req_ready    (warp_req_ready),
         .warp_req_row      (warp_req_row),
@@ -720,6 +729,7 @@ module brachiopod_core #(
         .disp_underflow    (disp_underflow),
         .skip_pulse        (mem_skip),
         .writer_drop_pulse (mem_writer_drop),
+        .mask_complete_pulse(mask_complete_pulse),
         .lsd_dq            (lsd_dq),
         .lsd_dqm           (lsd_dqm),
         .lsd_a             (lsd_a),
@@ -747,7 +757,7 @@ module brachiopod_core #(
                       clear_counters, disp_ready_core, mem_pll_locked_core,
                       bwd_negate, ssd_threshold, ssd_shift, div_threshold, blend_weight,
                       edge_threshold, model_spare0, model_spare1, guide_shape, vote_shape,
-                      count_frame_in, count_mask_written, disp_flush,
+                      count_frame_in, disp_flush,
                       rx_ready, cur_valid, cur_pixels,
                       cur_line_start, rec_valid, rec_block_row, rec_block_col, rec_fx, rec_fy,
                       rec_bx, rec_by, prev_present, mask_valid, path_mask_ready,

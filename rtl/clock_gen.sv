@@ -1,6 +1,6 @@
 // Core and memory PLLs, and the synchronized reset of every clock domain.
 module clock_gen #(
-    parameter int MEM_CLOCK_PHASE = 135     // CLKOS lag behind CLKOP, degrees of the memory clock
+    parameter int MEM_CLOCK_PHASE = 124     // CLKOS lag behind CLKOP, degrees of the memory clock
 ) (
     input  logic disp_osc,
 

@@ -1,5 +1,7 @@
 // Core frame sequencer: receive stream, luma and mask rows, buffer events and recovery bookkeeping.
-module frame_ctrl (
+module frame_ctrl #(
+    parameter int LUMA_FIFO_WORDS = 1024
+) (
     input  logic        clk,
     input  logic        reset,
 
@@ -8,6 +10,7 @@ module frame_ctrl (
     input  logic [10:0] height,
     input  logic [15:0] line_time,
     input  logic [15:0] mask_timeout,
+    input  logic        mem_ready,           // both SDRAMs initialized
 
     // receive FIFO, read side
     input  logic        rx_valid,
@@ -73,6 +76,8 @@ module frame_ctrl (
     input  logic        luma_wr_ready,
     output logic [31:0] luma_wr_data,
     output logic        luma_wr_last,
+    output logic        luma_wr_first,
+    input  logic [10:0] luma_wr_level,
     output logic        prev_req_valid,
     input  logic        prev_req_ready,
     output logic [10:0] prev_req_row,
@@ -84,6 +89,7 @@ module frame_ctrl (
     input  logic        mask_wr_ready,
     output logic [31:0] mask_wr_data,
     output logic        mask_wr_last,
+    output logic        mask_wr_first,
     output logic        warp_req_valid,
     input  logic        warp_req_ready,
     output logic [10:0] warp_req_row,
@@ -103,11 +109,9 @@ module frame_ctrl (
 
     // counters and status
     output logic        count_frame_in,
-    output logic        count_mask_written,
     output logic        count_damaged,
     output logic        count_bad_line,
-    output logic [15:0] mask_latency,
-    output logic        mask_latency_pulse
+    output logic [15:0] mask_latency
 );
 
     localparam logic [3:0] EV_LUMA_BEGIN = 4'd1;
@@ -159,9 +163,9 @@ module frame_ctrl (
     logic        vblank_bad;         // bad blanking line since the last frame end
     logic        damaged;
     logic [10:0] row;                // current active row
-    logic [10:0] data_count;         // data clocks in this line
-    logic        line_is_active;
+    logic [10:0] line_entries;       // data entries since the last line end
     logic        frame_done;         // last active line ended
+    logic        frame_stored;       // LUMA_BEGIN and MASK_BEGIN sent for this frame
     logic [15:0] line_tick_count;
     logic        line_tick;
     logic [15:0] lines_since_end;
@@ -175,6 +179,14 @@ module frame_ctrl (
 
     logic last_row;
     assign last_row = (row == height - 11'd1);
+
+    // LINE CHECK
+    // Every line, active or blanking, carries exactly WIDTH/2 data entries. A
+    // CRC word that comes late or early leaves a good CRC over a wrong count.
+    logic line_bad, line_end_in_frame, frame_end;
+    assign line_bad          = !entry[21] || line_entries != {1'b0, width[10:1]};
+    assign line_end_in_frame = is_line_end && in_frame && !frame_done;
+    assign frame_end         = line_end_in_frame && last_row && !loss;
 
     // line time ticks for latency and staleness
     always_ff @(posedge clk) begin
@@ -209,19 +221,6 @@ module frame_ctrl (
     logic        want_mask_begin, want_mask_end, want_warp_open, want_warp_close;
     logic        want_loss, want_stale;
     logic        luma_end_flag, mask_end_flag;
-    logic [7:0]  mask_end_frame;
-
-    // PIXEL PACKING
-    logic [15:0] half_word;
-    logic        half_full;
-    logic        luma_on;            // luma of this frame is being stored
-    logic        luma_word_pending;
-    logic [31:0] luma_word;
-    logic        luma_word_last;
-
-    assign luma_wr_valid = luma_word_pending;
-    assign luma_wr_data  = luma_word;
-    assign luma_wr_last  = luma_word_last;
 
     // RECORD PARSER
     logic [39:0] payload_shift;
@@ -311,6 +310,153 @@ module frame_ctrl (
         end
     end
 
+    // LUMA WRITE STREAM
+    // Every row in the write FIFO is exactly WIDTH/4 words, because the memory
+    // writer counts rows by words. A long line is cut at its last word, and a
+    // short one is padded with zeros after its line end.
+    logic        luma_store;         // rows of this frame still go to the write FIFO
+    logic        luma_row_open;      // a row is being packed
+    logic        luma_padding;       // a short row is being completed
+    logic [9:0]  luma_row_words;     // words of the open row so far
+    logic        luma_first_owed;    // next word is the first of row 0
+    logic [15:0] half_word;
+    logic        half_full;
+    logic [10:0] luma_level;
+    logic        luma_word_valid;
+    logic [31:0] luma_word;
+    logic        luma_word_last;
+    logic        luma_word_first;
+    logic        luma_end_owed;
+    logic        luma_end_good;
+
+    assign luma_wr_valid = luma_word_valid;
+    assign luma_wr_data  = luma_word;
+    assign luma_wr_last  = luma_word_last;
+    assign luma_wr_first = luma_word_first;
+
+    logic [9:0] luma_words_per_row;
+    logic       row_empty, row_begins, storing, row_fits, row_enter, row_missed;
+    logic       luma_pack, luma_row_full, luma_refused;
+
+    assign luma_words_per_row = {1'b0, width[10:2]};
+    assign luma_row_full      = (luma_row_words == luma_words_per_row - 10'd1);
+
+    // A row is entered only when the FIFO has room for all of it, so a word
+    // is refused only while the FIFO is flushed. The level is one clock old
+    // here, which can hide the word pushed in that clock and the one in the
+    // output register, so the compare keeps four words in hand.
+    always_ff @(posedge clk)
+        luma_level <= luma_wr_level;
+
+    // A line whose entries were all lost is entered as a row of zeros.
+    assign row_empty    = line_end_in_frame && line_entries == '0;
+    assign row_begins   = row_empty || (is_data && (is_frame_start
+                                                    || (in_frame && !frame_done && line_entries == '0)));
+    assign storing      = is_frame_start ? mem_ready : luma_store;
+    assign row_fits     = !luma_row_open && !luma_padding
+                       && {1'b0, luma_level} + {2'd0, luma_words_per_row} + 12'd4
+                          <= 12'(LUMA_FIFO_WORDS);
+    assign row_enter    = row_begins && storing && row_fits && !loss && !entry_flushed;
+    assign row_missed   = row_begins && storing && !row_fits && !loss && !entry_flushed;
+    assign luma_pack    = luma_row_open && is_data && !row_begins;
+    assign luma_refused = luma_word_valid && !luma_wr_ready;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            luma_store      <= 1'b0;
+            luma_row_open   <= 1'b0;
+            luma_padding    <= 1'b0;
+            luma_row_words  <= '0;
+            luma_first_owed <= 1'b0;
+            half_word       <= '0;
+            half_full       <= 1'b0;
+            luma_word_valid <= 1'b0;
+            luma_word       <= '0;
+            luma_word_last  <= 1'b0;
+            luma_word_first <= 1'b0;
+            luma_end_owed   <= 1'b0;
+            luma_end_good   <= 1'b0;
+        end else begin
+            luma_word_valid <= 1'b0;
+
+            // row decisions
+            if (is_frame_start)
+                luma_store <= mem_ready;
+            if (row_missed)
+                luma_store <= 1'b0;
+            if (row_enter) begin
+                luma_row_open   <= !row_empty;
+                luma_padding    <= row_empty;
+                luma_row_words  <= '0;
+                luma_first_owed <= is_frame_start;
+                half_word       <= entry[15:0];
+                half_full       <= !row_empty;
+            end
+
+            // two pixels per entry, four per word
+            if (luma_pack) begin
+                if (!half_full) begin
+                    half_word <= entry[15:0];
+                    half_full <= 1'b1;
+                end else begin
+                    half_full       <= 1'b0;
+                    luma_word_valid <= 1'b1;
+                    luma_word       <= {entry[15:0], half_word};
+                    luma_word_first <= luma_first_owed;
+                    luma_word_last  <= luma_row_full;
+                    luma_first_owed <= 1'b0;
+                    luma_row_words  <= luma_row_words + 10'd1;
+                    if (luma_row_full)
+                        luma_row_open <= 1'b0;
+                end
+            end
+
+            // short line padding
+            if (is_line_end && luma_row_open) begin
+                luma_row_open <= 1'b0;
+                luma_padding  <= 1'b1;
+            end
+            if (luma_padding) begin
+                half_full       <= 1'b0;
+                luma_word_valid <= 1'b1;
+                luma_word       <= {16'd0, half_full ? half_word : 16'd0};
+                luma_word_first <= luma_first_owed;
+                luma_word_last  <= luma_row_full;
+                luma_first_owed <= 1'b0;
+                luma_row_words  <= luma_row_words + 10'd1;
+                if (luma_row_full)
+                    luma_padding <= 1'b0;
+            end
+
+            // LUMA_END follows the last padding word
+            if (frame_end) begin
+                luma_end_owed <= frame_stored;
+                luma_end_good <= luma_end_flag;
+            end else if (want_luma_end)
+                luma_end_owed <= 1'b0;
+
+            // A refused word means the FIFO is being flushed. Nothing more of
+            // the frame is entered, so no part row can follow the flush.
+            if (luma_refused) begin
+                luma_store      <= 1'b0;
+                luma_row_open   <= 1'b0;
+                luma_padding    <= 1'b0;
+                luma_word_valid <= 1'b0;
+                luma_end_good   <= 1'b0;
+            end
+
+            if (loss || entry_flushed) begin
+                luma_store      <= 1'b0;
+                luma_row_open   <= 1'b0;
+                luma_padding    <= 1'b0;
+                luma_first_owed <= 1'b0;
+                half_full       <= 1'b0;
+                luma_word_valid <= 1'b0;
+                luma_end_owed   <= 1'b0;
+            end
+        end
+    end
+
     // READ STREAMS
     logic        prev_open, warp_open;        // buffers granted
     logic        warp_next_wait;              // next frame's prior buffer asked for
@@ -363,54 +509,160 @@ module frame_ctrl (
         end
     end
 
-    // MASK ROWS
+    // MASK WRITE STREAM
+    // Mask rows enter the write FIFO whole, WIDTH/8 words each and at most
+    // HEIGHT a frame. A path row is taken or dropped as a whole at its first
+    // word. A row that a frame start cuts short is completed with zeros and
+    // counts for no frame, so the memory writer drains it.
     logic        mask_on;             // mask buffer begun, rows to write
+    logic [10:0] mask_rows_opened;    // rows of this mask begun in the FIFO
     logic [10:0] mask_rows_done;
-    logic [10:0] mask_word;
-    logic        clear_row_active;
-    logic [10:0] words_per_mask_row;
-    assign words_per_mask_row = {3'd0, width[10:3]};
+    logic        mask_row_open;
+    logic        mask_row_zero;       // rest of the row is zeros (all-clear or padding)
+    logic        mask_row_stale;      // row of an earlier frame
+    logic        mask_row_first;      // row 0, first word still to come
+    logic [7:0]  mask_row_words;
+    logic        path_row_active;     // path row begun and not ended
+    logic        path_row_taken;      // its words go to the FIFO
+    logic [3:0]  path_hold;
+    logic [7:0]  words_per_mask_row;
 
-    logic clear_last;
-    assign clear_last = (mask_word == words_per_mask_row - 11'd1);
+    assign words_per_mask_row = width[10:3];
 
+    // The mask output of the pixel path restarts two registers after a frame
+    // start or a loss, and until then it can show words of a row that will
+    // never end. Path words are therefore held off for eight clocks.
+    localparam logic [3:0] PATH_HOLD_CLOCKS = 4'd8;
+
+    logic mask_room, path_pause, path_admit, path_to_fifo, zero_word;
+    logic mask_take, path_take, clear_row_start;
+
+    assign mask_room    = mask_on && mask_rows_opened < height;
+    assign path_pause   = path_hold != '0 || is_frame_start || loss || entry_flushed;
+    assign path_admit   = path_fitted && !path_pause && path_mask_valid && !path_row_active
+                       && mask_room && !mask_row_open;
+    assign path_to_fifo = path_admit
+                       || (path_fitted && !path_pause && path_mask_valid && path_row_active
+                           && path_row_taken && mask_row_open && !mask_row_zero);
+    assign zero_word    = mask_row_open && mask_row_zero;
+
+    assign mask_wr_valid = zero_word || path_to_fifo;
+    assign mask_wr_data  = zero_word ? '0 : path_mask_data;
+    assign mask_wr_last  = (mask_row_words == words_per_mask_row - 8'd1);
+    assign mask_wr_first = mask_row_open ? mask_row_first : (mask_rows_opened == '0);
+
+    // A new path row waits while the FIFO row before it is still padded.
     always_comb begin
-        if (path_fitted) begin
-            mask_wr_valid   = mask_on && path_mask_valid;
-            mask_wr_data    = path_mask_data;
-            mask_wr_last    = path_mask_last;
-            path_mask_ready = mask_wr_ready || !mask_on;
-        end else begin
-            mask_wr_valid   = mask_on && clear_row_active;
-            mask_wr_data    = '0;
-            mask_wr_last    = clear_last;
+        if (!path_fitted)
             path_mask_ready = 1'b1;
+        else if (path_pause)
+            path_mask_ready = 1'b0;
+        else if (path_to_fifo)
+            path_mask_ready = mask_wr_ready;
+        else if (!path_row_active && mask_room)
+            path_mask_ready = 1'b0;
+        else
+            path_mask_ready = 1'b1;
+    end
+
+    assign mask_take       = mask_wr_valid && mask_wr_ready;
+    assign path_take       = path_fitted && path_mask_valid && path_mask_ready;
+    assign clear_row_start = !path_fitted && mask_room && !mask_row_open && !is_frame_start
+                          && mask_rows_opened < rows_started
+                          && (mask_rows_opened < row || frame_done);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            mask_on          <= 1'b0;
+            mask_rows_opened <= '0;
+            mask_rows_done   <= '0;
+            mask_row_open    <= 1'b0;
+            mask_row_zero    <= 1'b0;
+            mask_row_stale   <= 1'b0;
+            mask_row_first   <= 1'b0;
+            mask_row_words   <= '0;
+            path_row_active  <= 1'b0;
+            path_row_taken   <= 1'b0;
+            path_hold        <= PATH_HOLD_CLOCKS;
+        end else begin
+            if (path_hold != '0)
+                path_hold <= path_hold - 4'd1;
+
+            // all-clear rows follow the input rows
+            if (clear_row_start) begin
+                mask_row_open    <= 1'b1;
+                mask_row_zero    <= 1'b1;
+                mask_row_stale   <= 1'b0;
+                mask_row_first   <= (mask_rows_opened == '0);
+                mask_row_words   <= '0;
+                mask_rows_opened <= mask_rows_opened + 11'd1;
+            end
+
+            // words into the FIFO
+            if (mask_take) begin
+                mask_row_first <= 1'b0;
+                if (mask_wr_last) begin
+                    mask_row_open  <= 1'b0;
+                    mask_row_words <= '0;
+                    if (!mask_row_stale)
+                        mask_rows_done <= mask_rows_done + 11'd1;
+                end else begin
+                    mask_row_open  <= 1'b1;
+                    mask_row_words <= mask_row_words + 8'd1;
+                    if (!mask_row_open) begin
+                        mask_row_zero    <= path_mask_last;
+                        mask_row_stale   <= 1'b0;
+                        mask_rows_opened <= mask_rows_opened + 11'd1;
+                    end else if (!mask_row_zero && path_mask_last)
+                        mask_row_zero <= 1'b1;
+                end
+            end
+
+            // path rows
+            if (path_take) begin
+                if (!path_row_active)
+                    path_row_taken <= path_admit;
+                path_row_active <= !path_mask_last;
+            end
+
+            if (want_mask_end)
+                mask_on <= 1'b0;
+
+            // frame start
+            if (is_frame_start) begin
+                if (mask_row_open) begin
+                    mask_row_zero  <= 1'b1;
+                    mask_row_stale <= 1'b1;
+                    mask_row_first <= 1'b0;
+                end
+                mask_on          <= mem_ready;
+                mask_rows_opened <= '0;
+                mask_rows_done   <= '0;
+                path_row_active  <= 1'b0;
+                path_hold        <= PATH_HOLD_CLOCKS;
+            end
+
+            if (loss || entry_flushed) begin
+                mask_on         <= 1'b0;
+                mask_row_open   <= 1'b0;
+                mask_row_words  <= '0;
+                path_row_active <= 1'b0;
+                path_hold       <= PATH_HOLD_CLOCKS;
+            end
         end
     end
 
-    logic mask_row_done;
-    assign mask_row_done = mask_wr_valid && mask_wr_ready && mask_wr_last;
-
     // SEQUENCER
-    logic line_end_active;
-    assign line_end_active = is_line_end && line_is_active;
-
     always_ff @(posedge clk) begin
         if (reset) begin
             in_frame          <= 1'b0;
             vblank_bad        <= 1'b0;
             damaged           <= 1'b0;
             row               <= '0;
-            data_count        <= '0;
-            line_is_active    <= 1'b0;
+            line_entries      <= '0;
             frame_done        <= 1'b0;
+            frame_stored      <= 1'b0;
             frame_number      <= '0;
-            half_full         <= 1'b0;
-            half_word         <= '0;
-            luma_on           <= 1'b0;
-            luma_word_pending <= 1'b0;
-            luma_word         <= '0;
-            luma_word_last    <= 1'b0;
             prev_open         <= 1'b0;
             warp_open         <= 1'b0;
             prev_next_wait    <= 1'b0;
@@ -429,12 +681,7 @@ module frame_ctrl (
             prev_rows_back    <= '0;
             warp_rows_back    <= '0;
             rows_started      <= '0;
-            mask_on           <= 1'b0;
             mask_valid        <= 1'b0;
-            mask_rows_done    <= '0;
-            mask_word         <= '0;
-            clear_row_active  <= 1'b0;
-            mask_end_frame    <= '0;
             lines_since_end   <= '0;
             latency_running   <= 1'b0;
             mask_latency      <= '0;
@@ -442,16 +689,14 @@ module frame_ctrl (
             stale_sent        <= 1'b0;
         end else begin
 
-            // line bookkeeping
-            if (is_data) begin
-                if (is_line_start) begin
-                    data_count     <= 11'd1;
-                    line_is_active <= (kind == 2'd0);
-                end else
-                    data_count <= data_count + 1'b1;
-            end
+            // entries of the line
+            if (is_line_end || is_aligned)
+                line_entries <= '0;
+            else if (is_data && line_entries != '1)
+                line_entries <= line_entries + 11'd1;
 
-            // frame start
+            // Rows are counted by line ends, so a line whose entries were all
+            // lost still takes its place in the frame.
             if (is_frame_start) begin
                 in_frame       <= 1'b1;
                 frame_done     <= 1'b0;
@@ -460,8 +705,7 @@ module frame_ctrl (
                 frame_number   <= frame_number + 1'b1;
                 damaged        <= vblank_bad || (in_frame && !frame_done);
                 vblank_bad     <= 1'b0;
-                luma_on        <= 1'b1;
-                half_full      <= 1'b0;
+                frame_stored   <= mem_ready;
                 prev_open      <= prev_next_ok;
                 prev_present   <= prev_next_ok;
                 prev_next_ok   <= 1'b0;
@@ -477,51 +721,25 @@ module frame_ctrl (
                 mask_done      <= 1'b0;
                 warp_rows_asked <= '0;
                 warp_rows_back <= '0;
-                mask_on        <= 1'b1;
                 mask_valid     <= prev_next_ok && !vblank_bad;
-                mask_rows_done <= '0;
-                mask_word      <= '0;
-                clear_row_active <= 1'b0;
-            end else if (is_active && is_line_start && in_frame) begin
+            end else if (line_end_in_frame && !last_row) begin
                 row          <= row + 1'b1;
                 rows_started <= rows_started + 1'b1;
             end
 
-            // luma packing, two pixels per entry and four per word
-            // The first entry comes with the frame start, before luma_on.
-            // A word taken in the clock of a first half is not sent again.
-            if (luma_word_pending && luma_wr_ready)
-                luma_word_pending <= 1'b0;
-            if (is_active && in_frame_next && (luma_on || want_luma_begin)) begin
-                if (!half_full) begin
-                    half_word <= entry[15:0];
-                    half_full <= 1'b1;
-                end else begin
-                    half_full <= 1'b0;
-                    if (luma_word_pending && !luma_wr_ready)
-                        damaged <= 1'b1;            // word lost
-                    luma_word_pending <= 1'b1;
-                    luma_word         <= {entry[15:0], half_word};
-                    luma_word_last    <= (data_count == {1'b0, width[10:1]} - 11'd1);
-                end
-            end
-
-            // line end
-            if (is_line_end) begin
-                if (!entry[21]) begin
-                    if (in_frame && !frame_done)
-                        damaged <= 1'b1;
-                    else
-                        vblank_bad <= 1'b1;
-                end
-                if (line_is_active && data_count != {1'b0, width[10:1]})
+            // bad lines
+            if (is_line_end && line_bad) begin
+                if (in_frame && !frame_done)
                     damaged <= 1'b1;
+                else
+                    vblank_bad <= 1'b1;
             end
+            if (row_missed || luma_refused)
+                damaged <= 1'b1;
 
-            if (line_end_active && in_frame && !frame_done && last_row) begin
+            if (line_end_in_frame && last_row) begin
                 frame_done      <= 1'b1;
                 in_frame        <= 1'b0;
-                luma_on         <= 1'b0;
                 lines_since_end <= '0;
                 latency_running <= 1'b1;
             end
@@ -565,26 +783,6 @@ module frame_ctrl (
                 warp_next_wait <= 1'b1;
             end
 
-            // all-clear mask rows follow the input rows
-            if (!path_fitted && mask_on) begin
-                if (!clear_row_active && mask_rows_done < rows_started
-                        && (mask_rows_done < row || frame_done))
-                    clear_row_active <= 1'b1;
-                if (mask_wr_valid && mask_wr_ready) begin
-                    if (clear_last) begin
-                        mask_word        <= '0;
-                        clear_row_active <= 1'b0;
-                    end else
-                        mask_word <= mask_word + 1'b1;
-                end
-            end
-            if (mask_row_done)
-                mask_rows_done <= mask_rows_done + 1'b1;
-            if (mask_on && mask_rows_done == height) begin
-                mask_on        <= 1'b0;
-                mask_end_frame <= frame_number;
-            end
-
             // mask latency and staleness in line times
             if (line_tick) begin
                 if (latency_running && lines_since_end != '1)
@@ -605,9 +803,7 @@ module frame_ctrl (
             if (loss || entry_flushed) begin
                 in_frame          <= 1'b0;
                 frame_done        <= 1'b1;
-                luma_on           <= 1'b0;
-                half_full         <= 1'b0;
-                luma_word_pending <= 1'b0;
+                frame_stored      <= 1'b0;
                 prev_open         <= 1'b0;
                 warp_open         <= 1'b0;
                 prev_next_wait    <= 1'b0;
@@ -620,9 +816,7 @@ module frame_ctrl (
                 warp_late         <= 1'b0;
                 prior_present     <= 1'b0;
                 prev_present      <= 1'b0;
-                mask_on           <= 1'b0;
                 mask_valid        <= 1'b0;
-                clear_row_active  <= 1'b0;
                 latency_running   <= 1'b0;
                 vblank_bad        <= 1'b0;
             end
@@ -630,21 +824,21 @@ module frame_ctrl (
     end
 
     // EVENTS RAISED THIS CYCLE
-    assign want_luma_begin = is_frame_start && !loss;
+    // A frame that starts before both SDRAMs are ready takes no buffer.
+    assign want_luma_begin = is_frame_start && !loss && mem_ready;
     // The previous luma of the next frame is opened as soon as this frame's
     // own reads are over, so its answer is known at the next frame start.
     assign prev_switch     = frame_done && !prev_switched && !prev_next_wait && !loss
                            && (path_fitted ? !path_busy : (!prev_open || prev_rows_back == height));
     assign want_prev_open  = prev_switch;
-    assign want_mask_begin = is_frame_start && !loss;
+    assign want_mask_begin = is_frame_start && !loss && mem_ready;
     // The prior of the next frame is this frame's mask, opened once it has
     // ended and the warp has finished with the prior before it.
     assign warp_switch     = mask_done && !warp_switched && !warp_next_wait && !loss
                            && (warp_fitted ? !warp_busy : (!warp_open || warp_rows_back == height));
     assign want_warp_open  = warp_switch;
-    assign want_luma_end   = line_end_active && in_frame && !frame_done && last_row && !loss;
-    assign luma_end_flag   = !damaged && entry[21]
-                           && (data_count == {1'b0, width[10:1]});
+    assign want_luma_end   = luma_end_owed && !luma_padding && !loss;
+    assign luma_end_flag   = !damaged && !line_bad;
     assign want_mask_end   = mask_on && mask_rows_done == height && !loss;
     assign mask_end_flag   = mask_valid && !damaged;
     assign want_prev_close = ((prev_switch && prev_open)
@@ -664,7 +858,7 @@ module frame_ctrl (
     logic [9:0]  gathered_mask;
     always_comb begin
         gathered[0] = {EV_LOSS,       1'b0,          8'd0};
-        gathered[1] = {EV_LUMA_END,   luma_end_flag, frame_number};
+        gathered[1] = {EV_LUMA_END,   luma_end_good, frame_number};
         gathered[2] = {EV_MASK_END,   mask_end_flag, frame_number};
         gathered[3] = {EV_PREV_CLOSE, 1'b0,          frame_number - 8'd1};
         gathered[4] = {EV_WARP_CLOSE, 1'b0,          frame_number - 8'd1};
@@ -727,18 +921,16 @@ module frame_ctrl (
     assign aligned_event      = is_aligned;
     assign frame_start_event  = is_frame_start;
     assign line_end_event     = is_line_end;
-    assign line_good          = entry[21];
-    assign frame_end_event    = want_luma_end;
+    assign line_good          = !line_bad;
+    assign frame_end_event    = frame_end;
     assign frame_damaged      = !luma_end_flag;
     assign count_frame_in     = is_frame_start;
-    assign count_mask_written = want_mask_end;
-    assign count_damaged      = want_luma_end && !luma_end_flag;
-    assign count_bad_line     = is_line_end && !entry[21];
-    assign mask_latency_pulse = want_mask_end;
+    assign count_damaged      = frame_end && !luma_end_flag;
+    assign count_bad_line     = is_line_end && line_bad;
 
     logic unused;
     assign unused = ^{answer_frame, link_locked, width[0], entry[27:22], warp_rd_data,
-                      payload_shift[39:35], mask_end_frame,
+                      payload_shift[39:35],
                       queue_push_code, queue_push_flag, queue_push_frame};
 
 endmodule

@@ -161,14 +161,29 @@ module link_tx_model #(
 );
     import link_tx_pkg::*;
 
-    localparam int ACTIVE_CLOCKS = WIDTH / 2;
     localparam int MAX_FAULTS = 64;
 
-    initial begin
-        if (H_TOTAL < ACTIVE_CLOCKS + 18 || V_TOTAL < HEIGHT + 24 || WIDTH % 64 != 0 || HEIGHT % 8 != 0)
+    // LINE FORMAT
+    // The parameters give the format at time 0. A bench can narrow the
+    // lines with set_format before the first word.
+    int width = WIDTH;
+    int h_total = H_TOTAL;
+    int active_clocks = WIDTH / 2;
+
+    function automatic void check_format();
+        if (h_total < active_clocks + 18 || V_TOTAL < HEIGHT + 24 || width % 64 != 0 || HEIGHT % 8 != 0)
             $fatal(1, "link_tx_model: frame %0dx%0d in %0dx%0d breaks the link format",
-                   WIDTH, HEIGHT, H_TOTAL, V_TOTAL);
-    end
+                   width, HEIGHT, h_total, V_TOTAL);
+    endfunction
+
+    task automatic set_format(input int new_width, input int new_h_total);
+        width = new_width;
+        h_total = new_h_total;
+        active_clocks = new_width / 2;
+        check_format();
+    endtask
+
+    initial check_format();
 
     // POSITION
     int          frame = START_FRAME;
@@ -204,13 +219,42 @@ module link_tx_model #(
     endtask
 
     task automatic add_bad_crc(input int at_line);
-        add_fault(BAD_CRC, at_line, ACTIVE_CLOCKS, 0);
+        add_fault(BAD_CRC, at_line, active_clocks, 0);
     endtask
 
     // The CRC word of the line is replaced by a training word.
     task automatic add_missing_crc(input int at_line);
-        add_fault(MISSING_CRC, at_line, ACTIVE_CLOCKS, 0);
+        add_fault(MISSING_CRC, at_line, active_clocks, 0);
     endtask
+
+    // LINE LENGTH FAULTS
+    // Line y of a frame carries `extra` more data clocks than the width
+    // gives (fewer when negative), with a good CRC over all of them.
+    int length_frame [$];
+    int length_line [$];
+    int length_extra [$];
+
+    task automatic add_line_length(input int at_frame, input int at_line, input int extra);
+        length_frame.push_back(at_frame);
+        length_line.push_back(at_line);
+        length_extra.push_back(extra);
+    endtask
+
+    function automatic int data_clocks_of(input int at_frame, input int at_line);
+        int clocks = active_clocks;
+        foreach (length_frame[i])
+            if (length_frame[i] == at_frame && length_line[i] == at_line)
+                clocks += length_extra[i];
+        return clocks;
+    endfunction
+
+    // BLANKING HOLD
+    // While hold is set, the transmitter repeats line hold_line, which must
+    // be a blanking line without block records. The link stays trained,
+    // and the next frame start comes V_TOTAL - hold_line lines after the
+    // release.
+    bit hold = 1'b0;
+    int hold_line = HEIGHT;
 
     // From the next word on, the data lanes in the mask are sent one bit late.
     task automatic slip_lanes(input logic [3:0] mask);
@@ -225,16 +269,20 @@ module link_tx_model #(
     endfunction
 
     // WORD SEQUENCE
+    int line_data_clocks = WIDTH / 2;
+
     task automatic next_word(output logic [27:0] sent);
         logic [27:0] clean, unslipped;
-        if (clock < ACTIVE_CLOCKS) begin
+        if (clock == 0)
+            line_data_clocks = data_clocks_of(frame, line);
+        if (clock < line_data_clocks) begin
             if (clock == 0)
                 crc = 16'hFFFF;
-            clean = data_word(frame, line, clock, WIDTH, HEIGHT, V_TOTAL);
+            clean = data_word(frame, line, clock, width, HEIGHT, V_TOTAL);
             crc = crc16_word(crc, clean);
-        end else if (clock == ACTIVE_CLOCKS) begin
+        end else if (clock == line_data_clocks) begin
             clean = crc_word(crc);
-        end else if (clock < H_TOTAL - 1) begin
+        end else if (clock < h_total - 1) begin
             clean = WORD_TRAIN;
         end else begin
             clean = WORD_MARK;
@@ -261,10 +309,11 @@ module link_tx_model #(
 
         words_sent++;
         clock++;
-        if (clock == H_TOTAL) begin
+        if (clock == h_total) begin
             clock = 0;
             line_number++;
-            line++;
+            if (!(hold && line == hold_line))
+                line++;
             if (line == V_TOTAL) begin
                 line = 0;
                 frame++;

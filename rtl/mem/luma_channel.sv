@@ -15,11 +15,12 @@ module luma_channel #(
     input  logic        write_buffer_valid,
     input  logic [1:0]  write_buffer,
     input  logic        write_fifo_valid,
-    input  logic [31:0] write_fifo_data,
+    input  logic [32:0] write_fifo_data,     // {frame start, word}
     input  logic [10:0] write_fifo_level,
     input  logic        write_fifo_flushed,
     output logic        write_fifo_pop,
     output logic        write_idle,
+    output logic        write_frame_whole,
 
     // PREVIOUS FRAME READER
     input  logic        read_discard,
@@ -50,6 +51,7 @@ module luma_channel #(
     logic [1:0]  request, grant;
     logic [3:0]  request_bank;
     logic [25:0] request_row;
+    logic [19:0] request_words;
     logic        burst_end;
     logic        write_take, write_valid;
     logic [31:0] write_data;
@@ -66,6 +68,7 @@ module luma_channel #(
         .request_row(read_request_row),
         .buffer_valid(read_buffer_valid), .buffer(read_buffer), .burst_words,
         .sdram_request(request[0]), .sdram_bank(request_bank[1:0]), .sdram_row(request_row[12:0]),
+        .request_words(request_words[9:0]),
         .grant(grant[0]),
         .read_valid, .read_client, .read_last, .read_data,
         .push_valid(read_push_valid), .push_data(read_push_data),
@@ -80,8 +83,9 @@ module luma_channel #(
         .fifo_valid(write_fifo_valid), .fifo_data(write_fifo_data), .fifo_level(write_fifo_level),
         .fifo_flushed(write_fifo_flushed), .fifo_pop(write_fifo_pop),
         .sdram_request(request[1]), .sdram_bank(request_bank[3:2]), .sdram_row(request_row[25:13]),
+        .request_words(request_words[19:10]),
         .grant(grant[1]), .burst_end, .write_take, .write_valid, .write_data,
-        .idle(write_idle)
+        .idle(write_idle), .frame_whole(write_frame_whole)
     );
 
     // SEQUENCER AND PINS
@@ -92,8 +96,9 @@ module luma_channel #(
     logic [31:0] cmd_dq, dq_captured;
 
     sdram_ctrl #(.CLIENTS(2), .POWER_UP_WAIT(POWER_UP_WAIT)) sequencer (
-        .clk, .reset, .read_latency, .burst_words, .ready,
-        .request, .request_write(2'b10), .request_bank, .request_row, .grant, .burst_end,
+        .clk, .reset, .read_latency, .ready,
+        .request, .request_write(2'b10), .request_bank, .request_row, .request_words,
+        .grant, .burst_end,
         .write_take, .write_valid, .write_data,
         .read_valid, .read_client, .read_last, .read_data,
         .cmd_cs_n, .cmd_ras_n, .cmd_cas_n, .cmd_we_n, .cmd_ba, .cmd_a, .cmd_dqm, .cmd_dq,

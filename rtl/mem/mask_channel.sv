@@ -25,11 +25,12 @@ module mask_channel #(
     input  logic        write_buffer_valid,
     input  logic [1:0]  write_buffer,
     input  logic        write_fifo_valid,
-    input  logic [31:0] write_fifo_data,
+    input  logic [32:0] write_fifo_data,     // {frame start, word}
     input  logic [9:0]  write_fifo_level,
     input  logic        write_fifo_flushed,
     output logic        write_fifo_pop,
     output logic        write_idle,
+    output logic        write_frame_whole,
 
     // WARP READER
     input  logic        warp_discard,
@@ -60,6 +61,7 @@ module mask_channel #(
     logic [2:0]  request, grant;
     logic [5:0]  request_bank;
     logic [38:0] request_row;
+    logic [29:0] request_words;
     logic        burst_end;
     logic        write_take, write_valid;
     logic [31:0] write_data;
@@ -67,6 +69,62 @@ module mask_channel #(
     logic [1:0]  read_client;
     logic [31:0] read_data;
 
+
+    // WRITTEN SIZES
+    // Each buffer keeps the row length and row count that its writer took at
+    // the restart, and the display fetches a claimed buffer with them. A
+    // claim served between a relock's new settings and its LOSS can still get
+    // a valid buffer of the old size, which the display frame then shows.
+    logic [2:0][9:0]  written_words;
+    logic [2:0][10:0] written_rows;
+    logic             write_restarted;
+    logic [9:0]       restart_words;
+    logic [10:0]      restart_rows;
+
+    // the buffer of a restart is known one clock later
+    always_ff @(posedge clk or posedge reset)
+        if (reset) begin
+            write_restarted <= 1'b0;
+            restart_words   <= '0;
+            restart_rows    <= '0;
+            written_words   <= '0;
+            written_rows    <= '0;
+        end else begin
+            write_restarted <= write_restart;
+            if (write_restart) begin
+                restart_words <= burst_words;
+                restart_rows  <= height;
+            end
+            for (int k = 0; k < 3; k++)
+                if (write_restarted && write_buffer_valid && write_buffer == 2'(k)) begin
+                    written_words[k] <= restart_words;
+                    written_rows[k]  <= restart_rows;
+                end
+        end
+
+    // CLAIMED SIZE
+    // The size is latched in the first clock of a claimed buffer, and the
+    // display reader sees the buffer one clock later, so its first row
+    // already has the claimed length. A relock during the display frame
+    // changes nothing before the next claim.
+    logic        display_holding;   // buffer held, one clock late
+    logic [9:0]  claimed_words;
+    logic [10:0] claimed_rows;
+
+    always_ff @(posedge clk or posedge reset)
+        if (reset) begin
+            display_holding <= 1'b0;
+            claimed_words   <= '0;
+            claimed_rows    <= '0;
+        end else begin
+            display_holding <= display_buffer_valid && !display_restart;
+            if (display_buffer_valid && !display_holding)
+                for (int k = 0; k < 3; k++)
+                    if (display_buffer == 2'(k)) begin
+                        claimed_words <= written_words[k];
+                        claimed_rows  <= written_rows[k];
+                    end
+        end
 
     // DISPLAY ROW SEQUENCE
     // Rows 0 to HEIGHT-1 of the claimed buffer are fetched in order, each as
@@ -78,7 +136,8 @@ module mask_channel #(
     logic [32:0] display_word;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign display_request_valid = display_buffer_valid && display_row < height && !display_restart;
+    assign display_request_valid = display_holding && display_row < claimed_rows
+                                && !display_restart;
 
     always_ff @(posedge clk or posedge reset)
         if (reset)
@@ -93,8 +152,9 @@ module mask_channel #(
         .discard(display_restart),
         .request_valid(display_request_valid), .request_ready(display_request_ready),
         .request_row(display_row),
-        .buffer_valid(display_buffer_valid), .buffer(display_buffer), .burst_words,
+        .buffer_valid(display_holding), .buffer(display_buffer), .burst_words(claimed_words),
         .sdram_request(request[0]), .sdram_bank(request_bank[1:0]), .sdram_row(request_row[12:0]),
+        .request_words(request_words[9:0]),
         .grant(grant[0]),
         .read_valid, .read_client, .read_last, .read_data,
         .push_valid(display_push_valid), .push_data(display_word),
@@ -112,8 +172,9 @@ module mask_channel #(
         .fifo_valid(write_fifo_valid), .fifo_data(write_fifo_data), .fifo_level(write_fifo_level),
         .fifo_flushed(write_fifo_flushed), .fifo_pop(write_fifo_pop),
         .sdram_request(request[1]), .sdram_bank(request_bank[3:2]), .sdram_row(request_row[25:13]),
+        .request_words(request_words[19:10]),
         .grant(grant[1]), .burst_end, .write_take, .write_valid, .write_data,
-        .idle(write_idle)
+        .idle(write_idle), .frame_whole(write_frame_whole)
     );
 
     row_reader #(.DEPTH_LOG2(9), .CLIENT(2'd2)) warp (
@@ -123,6 +184,7 @@ module mask_channel #(
         .request_row(warp_request_row),
         .buffer_valid(warp_buffer_valid), .buffer(warp_buffer), .burst_words,
         .sdram_request(request[2]), .sdram_bank(request_bank[5:4]), .sdram_row(request_row[38:26]),
+        .request_words(request_words[29:20]),
         .grant(grant[2]),
         .read_valid, .read_client, .read_last, .read_data,
         .push_valid(warp_push_valid), .push_data(warp_push_data),
@@ -138,8 +200,9 @@ module mask_channel #(
     logic [31:0] cmd_dq, dq_captured;
 
     sdram_ctrl #(.CLIENTS(3), .POWER_UP_WAIT(POWER_UP_WAIT)) sequencer (
-        .clk, .reset, .read_latency, .burst_words, .ready,
-        .request, .request_write(3'b010), .request_bank, .request_row, .grant, .burst_end,
+        .clk, .reset, .read_latency, .ready,
+        .request, .request_write(3'b010), .request_bank, .request_row, .request_words,
+        .grant, .burst_end,
         .write_take, .write_valid, .write_data,
         .read_valid, .read_client, .read_last, .read_data,
         .cmd_cs_n, .cmd_ras_n, .cmd_cas_n, .cmd_we_n, .cmd_ba, .cmd_a, .cmd_dqm, .cmd_dq,

@@ -13,6 +13,8 @@ module mem_system #(
     output logic        luma_wr_ready,
     input  logic [31:0] luma_wr_data,
     input  logic        luma_wr_last,
+    input  logic        luma_wr_first,  // first word of row 0 of a frame
+    output logic [10:0] luma_wr_level,
 
     input  logic        prev_req_valid,
     output logic        prev_req_ready,
@@ -26,6 +28,7 @@ module mem_system #(
     output logic        mask_wr_ready,
     input  logic [31:0] mask_wr_data,
     input  logic        mask_wr_last,
+    input  logic        mask_wr_first,
 
     input  logic        warp_req_valid,
     output logic        warp_req_ready,
@@ -53,6 +56,7 @@ module mem_system #(
 
     output logic        skip_pulse,
     output logic        writer_drop_pulse,
+    output logic        mask_complete_pulse,
 
     // MEMORY CLOCKS
     input  logic        mem_clk,
@@ -246,10 +250,10 @@ module mem_system #(
 
     // ROW FIFOS
     logic        luma_fifo_valid, luma_fifo_pop, luma_fifo_flushed;
-    logic [31:0] luma_fifo_data;
+    logic [32:0] luma_fifo_data;
     logic [10:0] luma_fifo_level;
     logic        mask_fifo_valid, mask_fifo_pop, mask_fifo_flushed;
-    logic [31:0] mask_fifo_data;
+    logic [32:0] mask_fifo_data;
     logic [9:0]  mask_fifo_level;
     logic        prev_push_valid, prev_fifo_ready;
     logic [32:0] prev_push_data;
@@ -262,21 +266,23 @@ module mem_system #(
     logic [9:0]  display_fifo_level;
     logic        display_flush;
 
-    // The writers count rows by FIFO level, and the write streams carry no
-    // row flags, so a row that a loss cut short would head the first row of
-    // the next frame. Both write FIFOs are therefore reset as a unit through
-    // the loss hold, from a register that the core reset sets at once.
+    // Both write FIFOs are reset as a unit through the loss hold and for as
+    // long as the memories are not ready, so a row that a loss or a memory
+    // reset cut short is dropped and no frame queues for memories that cannot
+    // take it. The reset comes from a register that the core reset sets at
+    // once.
     logic write_fifo_reset;
 
     always_ff @(posedge core_clk or posedge core_reset)
         if (core_reset)
             write_fifo_reset <= 1'b1;
         else
-            write_fifo_reset <= loss_hold;
+            write_fifo_reset <= loss_hold || !mem_ready;
 
-    async_fifo #(.WIDTH(32), .DEPTH_LOG2(10), .OUTPUT_REGISTER(1'b1)) luma_write_fifo (
+    async_fifo #(.WIDTH(33), .DEPTH_LOG2(10), .OUTPUT_REGISTER(1'b1)) luma_write_fifo (
         .wr_clk(core_clk), .wr_reset(write_fifo_reset),
-        .wr_valid(luma_wr_valid), .wr_ready(luma_wr_ready), .wr_data(luma_wr_data), .wr_level(),
+        .wr_valid(luma_wr_valid), .wr_ready(luma_wr_ready), .wr_data({luma_wr_first, luma_wr_data}),
+        .wr_level(luma_wr_level),
         .rd_clk(mem_clk), .rd_reset(reset_luma),
         .rd_valid(luma_fifo_valid), .rd_ready(luma_fifo_pop), .rd_data(luma_fifo_data),
         .rd_level(luma_fifo_level), .rd_flushed(luma_fifo_flushed)
@@ -291,9 +297,10 @@ module mem_system #(
         .rd_level(), .rd_flushed()
     );
 
-    async_fifo #(.WIDTH(32), .DEPTH_LOG2(9), .OUTPUT_REGISTER(1'b1)) mask_write_fifo (
+    async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .OUTPUT_REGISTER(1'b1)) mask_write_fifo (
         .wr_clk(core_clk), .wr_reset(write_fifo_reset),
-        .wr_valid(mask_wr_valid), .wr_ready(mask_wr_ready), .wr_data(mask_wr_data), .wr_level(),
+        .wr_valid(mask_wr_valid), .wr_ready(mask_wr_ready), .wr_data({mask_wr_first, mask_wr_data}),
+        .wr_level(),
         .rd_clk(mem_clk), .rd_reset(reset_mask),
         .rd_valid(mask_fifo_valid), .rd_ready(mask_fifo_pop), .rd_data(mask_fifo_data),
         .rd_level(mask_fifo_level), .rd_flushed(mask_fifo_flushed)
@@ -388,8 +395,9 @@ module mem_system #(
     // COMMAND SEQUENCER
     // Events, claims and resets of the other domains are served one at a
     // time. A core reset comes first, because it voids everything the core
-    // asked for. An END waits until its writer has stored every row, so a
-    // complete buffer is never read ahead of its last burst.
+    // asked for. An END waits until its writer is quiet, and it completes the
+    // buffer only if every row went into it whole, so a complete buffer is
+    // never read ahead of its last burst or with a row that a loss cut.
     typedef enum logic [3:0] {
         P_IDLE,
         P_ASKED,
@@ -410,17 +418,24 @@ module mem_system #(
     logic        display_open;      // display FIFO ready, one clock late
     logic        luma_writer_idle, mask_writer_idle;
     logic        luma_writer_quiet, mask_writer_quiet;  // idle flags, one clock late
+    logic        luma_writer_done, mask_writer_done;
+    logic        luma_writer_whole, mask_writer_whole;  // done flags, one clock late
+    logic        mask_end_sent;
 
-    // The writers sit by their channels' pins, so their idle flags reach the
+    // The writers sit by their channels' pins, so their flags reach the
     // command sequencing through registers. The end of a frame waits for
     // eight quiet clocks in a row, which a flag one clock late only delays.
     always_ff @(posedge mem_clk or posedge reset_control)
         if (reset_control) begin
             luma_writer_quiet <= 1'b0;
             mask_writer_quiet <= 1'b0;
+            luma_writer_whole <= 1'b0;
+            mask_writer_whole <= 1'b0;
         end else begin
             luma_writer_quiet <= luma_writer_idle;
             mask_writer_quiet <= mask_writer_idle;
+            luma_writer_whole <= luma_writer_done;
+            mask_writer_whole <= mask_writer_done;
         end
     logic        display_held;
     logic        loss_owed, release_owed;
@@ -462,11 +477,13 @@ module mem_system #(
             cmd_frame         <= '0;
             cmd_flag          <= 1'b0;
             display_open      <= 1'b0;
+            mask_end_sent     <= 1'b0;
         end else begin
             display_open   <= display_fifo_ready;
             display_flush  <= 1'b0;
             luma_cmd_valid <= 1'b0;
             mask_cmd_valid <= 1'b0;
+            mask_end_sent  <= 1'b0;
             cmd_agent      <= AGENT_WRITER;
             cmd_op         <= OP_TAKE;
             cmd_frame      <= frame;
@@ -597,14 +614,18 @@ module mem_system #(
                     endcase
                 end
 
+                // An END whose frame is not whole is dropped. The manager
+                // keeps the buffer WRITING until the next BEGIN or a LOSS
+                // frees it, and the writer takes no further row into it.
                 P_END_WAIT: begin
                     if ((code == EV_LUMA_END) ? !luma_writer_quiet : !mask_writer_quiet)
                         settle <= 4'd8;
                     else if (settle != 0)
                         settle <= settle - 1'b1;
                     else if (!loss_owed) begin
-                        luma_cmd_valid <= (code == EV_LUMA_END);
-                        mask_cmd_valid <= (code == EV_MASK_END);
+                        luma_cmd_valid <= (code == EV_LUMA_END) && luma_writer_whole;
+                        mask_cmd_valid <= (code == EV_MASK_END) && mask_writer_whole;
+                        mask_end_sent  <= (code == EV_MASK_END) && mask_writer_whole;
                         cmd_op         <= OP_DROP;
                         if (code == EV_LUMA_END)
                             luma_write_valid <= 1'b0;
@@ -710,7 +731,7 @@ module mem_system #(
         .write_buffer(luma_write_buffer),
         .write_fifo_valid(luma_fifo_valid), .write_fifo_data(luma_fifo_data),
         .write_fifo_level(luma_fifo_level), .write_fifo_flushed(luma_fifo_flushed), .write_fifo_pop(luma_fifo_pop),
-        .write_idle(luma_writer_idle),
+        .write_idle(luma_writer_idle), .write_frame_whole(luma_writer_done),
         .read_discard(prev_discard),
         .read_request_valid(prev_request_arrived), .read_request_ready(prev_request_ready),
         .read_request_row(prev_request_row),
@@ -734,7 +755,7 @@ module mem_system #(
         .write_buffer(mask_write_buffer),
         .write_fifo_valid(mask_fifo_valid), .write_fifo_data(mask_fifo_data),
         .write_fifo_level(mask_fifo_level), .write_fifo_flushed(mask_fifo_flushed), .write_fifo_pop(mask_fifo_pop),
-        .write_idle(mask_writer_idle),
+        .write_idle(mask_writer_idle), .write_frame_whole(mask_writer_done),
         .warp_discard, .warp_request_valid(warp_request_arrived),
         .warp_request_ready(warp_request_ready), .warp_request_row(warp_request_row),
         .warp_buffer_valid(warp_valid), .warp_buffer,
@@ -746,20 +767,35 @@ module mem_system #(
         .sd_dqm(msd_dqm), .sd_dq(msd_dq)
     );
 
+    // MASK COMPLETIONS
+    // A MASK_END counts once the manager has answered it with ok, which is
+    // two clocks after the command.
+    logic mask_end_answered, mask_end_heard;
+
+    always_ff @(posedge mem_clk or posedge reset_control)
+        if (reset_control) begin
+            mask_end_answered <= 1'b0;
+            mask_end_heard    <= 1'b0;
+        end else begin
+            mask_end_answered <= mask_end_sent;
+            mask_end_heard    <= mask_end_answered;
+        end
+
     // MANAGER PULSES TO THE CORE
     // Each pulse flips a toggle that the core synchronizes. Pulses that come
     // while a flip is still settling are owed, and flips are at least four
     // memory clocks apart, so the slower core clock sees every one. The
     // toggles take no reset, because a flip back to zero would look like a
     // pulse.
-    logic [1:0][1:0] pulse_arrivals;    // {writer drops, skips} in this clock
+    logic [2:0][1:0] pulse_arrivals;    // {completions, writer drops, skips} in this clock
 
     assign pulse_arrivals[0] = {1'b0, mask_skip};
     assign pulse_arrivals[1] = 2'(luma_drop) + 2'(mask_drop);
+    assign pulse_arrivals[2] = {1'b0, mask_end_heard && mask_heard_ok};
 
-    logic [1:0] pulse_core;
+    logic [2:0] pulse_core;
 
-    for (genvar k = 0; k < 2; k++) begin : pulse_crossing
+    for (genvar k = 0; k < 3; k++) begin : pulse_crossing
         logic [2:0] owed;
         logic [3:0] owed_next;
         logic [1:0] spacing;
@@ -794,8 +830,9 @@ module mem_system #(
         end
     end
 
-    assign skip_pulse        = pulse_core[0];
-    assign writer_drop_pulse = pulse_core[1];
+    assign skip_pulse          = pulse_core[0];
+    assign writer_drop_pulse   = pulse_core[1];
+    assign mask_complete_pulse = pulse_core[2];
 
     // UNUSED INPUTS
     // Rows are released by count, so the row-end flags only document the

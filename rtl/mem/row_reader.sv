@@ -13,11 +13,12 @@ module row_reader #(
 
     input  logic               buffer_valid,
     input  logic [1:0]         buffer,
-    input  logic [9:0]         burst_words,
+    input  logic [9:0]         burst_words,      // row length of the buffer on offer
 
     output logic               sdram_request,
     output logic [1:0]         sdram_bank,
     output logic [12:0]        sdram_row,
+    output logic [9:0]         request_words,
     input  logic               grant,
     input  logic               read_valid,
     input  logic [1:0]         read_client,
@@ -47,6 +48,11 @@ module row_reader #(
     logic                settled;
     logic                fill_start;
     logic [11:0]         page;
+    logic                holding;           // buffer_valid, one clock late
+    logic                busy;
+    logic [9:0]          row_words;         // row length of the current buffer
+    logic [9:0]          words_next;
+    logic [1:0]          resized;           // row_words changes in the last two clocks
 
     // The reset reaches the request handshake through a local register that
     // it sets at once, so request_ready never carries a distant reset.
@@ -62,10 +68,34 @@ module row_reader #(
     assign request_ready = !pending && !reset_local;
     assign idle = !pending && !in_flight && !filling;
 
+    // ROW LENGTH
+    // The length is taken in the first clock that a buffer is held, also
+    // after a discard, and kept for every row of that buffer. Without a
+    // buffer it follows the input between rows, so a zero row has the length
+    // that the stream asks for now. A row keeps its length from the request
+    // to the end of its burst or fill.
+    assign busy       = pending || in_flight || filling || sdram_request;
+    assign words_next = ((buffer_valid && !holding) || (!buffer_valid && !busy))
+                      ? burst_words : row_words;
+
+    always_ff @(posedge clk or posedge reset)
+        if (reset) begin
+            holding   <= 1'b0;
+            row_words <= '0;
+            resized   <= '0;
+        end else begin
+            holding   <= buffer_valid && !discard;
+            row_words <= words_next;
+            resized   <= {resized[0], words_next != row_words};
+        end
+
+    assign request_words = row_words;
+
     // ROOM DECISIONS
     // The level reaches room through two registers, so a decision is only
-    // taken once no word has entered the FIFO for two clocks. A late decision
-    // only delays a burst.
+    // taken once no word has entered the FIFO for two clocks, and not in the
+    // two clocks after the length changed. A late decision only delays a
+    // burst.
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
             room_limit <= '0;
@@ -73,13 +103,14 @@ module row_reader #(
             room       <= 1'b0;
             pushed     <= '0;
         end else begin
-            room_limit <= (DEPTH_LOG2+1)'(DEPTH) - (DEPTH_LOG2+1)'(burst_words);
+            room_limit <= (DEPTH_LOG2+1)'(DEPTH) - (DEPTH_LOG2+1)'(row_words);
             level      <= fifo_level;
             room       <= fifo_ready && level <= room_limit;
             pushed     <= {pushed[0], push_valid};
         end
 
-    assign settled = pending && room && pushed == 2'b00 && !in_flight && !filling && !discard;
+    assign settled = pending && room && pushed == 2'b00 && resized == 2'b00
+                  && !in_flight && !filling && !discard;
     assign fill_start = settled && !buffer_valid && !sdram_request && !grant;
 
     // PAGE OF ROW y IN BUFFER k: 1088 k + y
@@ -128,7 +159,7 @@ module row_reader #(
             if (fill_start) begin
                 pending   <= 1'b0;
                 filling   <= 1'b1;
-                fill_left <= burst_words;
+                fill_left <= row_words;
             end else if (filling) begin
                 fill_left <= fill_left - 1'b1;
                 if (fill_left == 10'd1 || discard)

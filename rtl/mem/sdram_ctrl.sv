@@ -8,7 +8,6 @@ module sdram_ctrl #(
     input  logic                   reset,
 
     input  logic [2:0]             read_latency,   // 4 to 7
-    input  logic [9:0]             burst_words,
     output logic                   ready,
 
     // CLIENTS, INDEX 0 FIRST
@@ -16,6 +15,7 @@ module sdram_ctrl #(
     input  logic [CLIENTS-1:0]     request_write,
     input  logic [CLIENTS*2-1:0]   request_bank,
     input  logic [CLIENTS*13-1:0]  request_row,
+    input  logic [CLIENTS*10-1:0]  request_words,  // burst length of each request
     output logic [CLIENTS-1:0]     grant,
     output logic                   burst_end,
 
@@ -87,8 +87,9 @@ module sdram_ctrl #(
     logic [3:0]   command;
     logic         data_phase;
     logic [9:0]   word;
-    logic [9:0]   burst_last;       // burst_words - 1
-    logic         word_end;         // word == burst_words
+    logic [9:0]   granted_words;    // length of the granted burst
+    logic [9:0]   burst_last;       // granted_words - 1
+    logic         word_end;         // word == granted_words
     logic         take_window;      // a write word is taken in this clock
 
     // The flag survives the memory-domain reset, so it has a register of its
@@ -101,11 +102,16 @@ module sdram_ctrl #(
         if (!reset && state == S_POWER_WAIT && count == 0)
             commanded <= 1'b1;
 
+    // BURST LENGTH
+    // The length is taken from the client at the grant, so a client or a
+    // setting that changes later cannot move the end of a running burst.
+    // burst_last is ready one clock before the last S_ACTIVE clock, which
+    // makes the first compare.
     always_ff @(posedge clk or posedge reset)
         if (reset)
             burst_last <= '0;
         else
-            burst_last <= burst_words - 1'b1;
+            burst_last <= granted_words - 1'b1;
 
     // ARBITRATION
     // Every request, bank and row comes from a client register.
@@ -154,6 +160,7 @@ module sdram_ctrl #(
             ready          <= 1'b0;
             refresh_done   <= 1'b0;
             client         <= '0;
+            granted_words  <= '0;
             writing        <= 1'b0;
             bank           <= '0;
             command        <= NOP;
@@ -236,6 +243,7 @@ module sdram_ctrl #(
                     end else if (any_request) begin
                         command  <= ACTIVE;
                         client   <= winner;
+                        granted_words <= request_words[winner*10 +: 10];
                         writing  <= |(request_write & (CLIENTS'(1) << winner));
                         bank     <= request_bank[winner*2 +: 2];
                         cmd_ba   <= request_bank[winner*2 +: 2];

@@ -26,6 +26,7 @@ module sdram_watch #(
     // A write burst that ends a row equal to last_row counts as a buffer
     // completion on this channel.
     int last_row = 15;
+    int row_words = ROW_WORDS;
 
     // STATE
     int open_row [4] = '{-1, -1, -1, -1};
@@ -43,6 +44,11 @@ module sdram_watch #(
     int nonzero_words = 0;                  // data words written that were not zero
     int short_rows = 0;                     // write bursts shorter than a row
     int unknown_commands = 0;
+    int reads = 0;
+    int read_page = -1;                     // page of the last READ
+    int active_page = -1;                   // page of the last ACTIVE
+    int modes = 0;
+    realtime mode_time = -1.0;              // last LOAD MODE REGISTER
 
     // Command log after mark(), NOP and DESELECT left out.
     command_t log_command [MAX_EVENTS];
@@ -130,7 +136,7 @@ module sdram_watch #(
     function automatic void end_write();
         if (!in_write) return;
         in_write = 0;
-        if (write_words < ROW_WORDS) short_rows++;
+        if (write_words < row_words) short_rows++;
         if (write_page % PAGES_PER_BUFFER == last_row) begin
             if (completions < MAX_EVENTS) begin
                 completion_time[completions] = $realtime;
@@ -159,13 +165,24 @@ module sdram_watch #(
         if (in_write && command != NOP && command != DESELECT) end_write();
 
         case (command)
-            ACTIVE: open_row[ba] = int'(a);
+            ACTIVE: begin
+                open_row[ba] = int'(a);
+                active_page = int'(a) * 4 + int'(ba);
+            end
             PRECHARGE: open_row[ba] = -1;
             PRECHARGE_ALL: open_row = '{-1, -1, -1, -1};
             WRITE: begin
                 in_write = 1;
                 write_page = open_row[ba] * 4 + int'(ba);
                 write_words = 0;
+            end
+            READ: begin
+                read_page = open_row[ba] * 4 + int'(ba);
+                reads++;
+            end
+            MODE: begin
+                mode_time = $realtime;
+                modes++;
             end
             default: ;
         endcase

@@ -29,6 +29,16 @@
     localparam int  FRAME_WIDTH = 1920;
     localparam int  CORE_LINE_TIME = 1334;
 
+    // LINE FORMAT
+    // Full-width lines of 1100 link clocks unless a test narrows them. The
+    // display line follows the input line, so both frames last as long.
+    int  frame_width = FRAME_WIDTH;
+    int  line_clocks = H_TOTAL;
+    real line_ns = LINE_NS;
+    int  core_line_time = CORE_LINE_TIME;
+    int  display_sync_start = 1004;
+    int  display_sync_end = 1026;
+
     // CHECKS
     string test_name = "";
     int failures = 0;
@@ -47,7 +57,7 @@
     endfunction
 
     function automatic real lines_between(input realtime start, input realtime finish);
-        return (finish - start) / LINE_NS;
+        return (finish - start) / line_ns;
     endfunction
 
     task automatic read_register(input logic [6:0] address, output logic [15:0] value);
@@ -59,10 +69,10 @@
     int frame_total = FRAME_HEIGHT + FRAME_BLANK;
 
     task automatic write_display_timing(input int v_active, input int v_total);
-        spi.write(DISP_H_TOTAL, 16'(H_TOTAL));
-        spi.write(DISP_H_ACTIVE, 16'(FRAME_WIDTH / 2));
-        spi.write(DISP_H_SYNC_START, 16'd1004);
-        spi.write(DISP_H_SYNC_END, 16'd1026);
+        spi.write(DISP_H_TOTAL, 16'(line_clocks));
+        spi.write(DISP_H_ACTIVE, 16'(frame_width / 2));
+        spi.write(DISP_H_SYNC_START, 16'(display_sync_start));
+        spi.write(DISP_H_SYNC_END, 16'(display_sync_end));
         spi.write(DISP_V_TOTAL, 16'(v_total));
         spi.write(DISP_V_ACTIVE, 16'(v_active));
         spi.write(DISP_V_SYNC_START, 16'(v_active + 4));
@@ -70,15 +80,17 @@
     endtask
 
     task automatic write_frame_registers();
+        spi.write(WIDTH, 16'(frame_width));
         spi.write(HEIGHT, 16'(frame_height));
-        spi.write(LINE_TIME, 16'(CORE_LINE_TIME));
+        spi.write(LINE_TIME, 16'(core_line_time));
         spi.write(MASK_TIMEOUT, 16'(frame_total + 64));
         write_display_timing(frame_height, frame_total);
         spi.write(COMMAND, APPLY);
     endtask
 
     task automatic expect_display_timing(input int v_active, input int v_total);
-        monitor.set_timing(H_TOTAL, FRAME_WIDTH / 2, 1004, 1026, v_total, v_active, v_active + 4, v_active + 9);
+        monitor.set_timing(line_clocks, frame_width / 2, display_sync_start, display_sync_end, v_total, v_active,
+                           v_active + 4, v_active + 9);
     endtask
 
     // Waits until every bit of `bits` reads 1 in STATUS, or fails.
@@ -86,7 +98,7 @@
         logic [15:0] value;
         realtime start = $realtime;
         value = '0;
-        while ((value & bits) != bits && $realtime - start < limit_lines * LINE_NS) begin
+        while ((value & bits) != bits && $realtime - start < limit_lines * line_ns) begin
             spi.read(STATUS, value);
             #(2000.0);
         end

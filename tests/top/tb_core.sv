@@ -143,7 +143,7 @@ module tb_core #(
     task automatic inject_crc_error(input int frame, input int line);
         inject_frame.push_back(frame);
         inject_line.push_back(line);
-        inject_clock.push_back(FRAME_WIDTH / 2);
+        inject_clock.push_back(frame_width / 2);
         inject_flip.push_back(28'h0000100);
     endtask
 
@@ -179,7 +179,7 @@ module tb_core #(
         realtime start = $realtime, read_start, found;
         value = '0;
         relock_time = -1.0;
-        while ($realtime - start < limit_lines * LINE_NS) begin
+        while ($realtime - start < limit_lines * line_ns) begin
             read_start = $realtime;
             spi.read(STATUS, value);
             if (value[STATUS_ALIGNED] && value[STATUS_FRAME_SEEN]) begin
@@ -198,17 +198,24 @@ module tb_core #(
     task automatic wait_refined_after(input realtime since, input real limit_lines, output realtime seen);
         realtime start = $realtime;
         seen = -1.0;
-        while ($realtime - start < limit_lines * LINE_NS) begin
+        while ($realtime - start < limit_lines * line_ns) begin
             for (int index = monitor.frames - 1; index >= 0 && index < monitor.MAX_FRAMES; index--) begin
                 if (monitor.log_time[index] <= since) break;
                 if (monitor.log_refined[index]) seen = monitor.log_time[index];
             end
             if (seen > 0) break;
-            #(LINE_NS);
+            #(line_ns);
         end
     endtask
 
     localparam bit RESET_TIMING = FRAME_HEIGHT == 1080 && FRAME_BLANK == 45;
+
+    // Power-up order. On short lines the link can align within the SDRAMs'
+    // power-up wait, so a test that is not about that case waits for both
+    // SDRAMs before the receive lock rises. A test that times the memory
+    // against the link raises the memory lock itself.
+    bit link_after_memory = 0;
+    bit memory_lock_held = 0;
 
     task automatic power_up();
         logic [15:0] value;
@@ -220,7 +227,7 @@ module tb_core #(
         rst_n = 1;
         #(500.0);
         core_pll_locked = 1;
-        mem_pll_locked = 1;
+        mem_pll_locked = !memory_lock_held;
         #(2000.0);
 
         spi.read(ID, value);
@@ -237,11 +244,11 @@ module tb_core #(
         expect_display_timing(frame_height, frame_total);
         monitor.expect_mode = 1;
         monitor.start();
+        if (link_after_memory) wait_status(16'h0008, 300.0e3 / line_ns, "memory initialization");
         disp_pll_locked = 1;
         rx_pll_locked = 1;
     endtask
 
-    // Power up and wait for refined masks at the output.
     // Power up and wait for refined masks at the output. relock_frame is
     // frame A of the relock that bring-up ends with.
     int relock_frame = -1;
@@ -274,8 +281,9 @@ module tb_core #(
         string command;
         int status, handle, frame, valid, nonzero;
         model_folder = $sformatf("masks_%s", test_name);
-        command = $sformatf("PYTHONPATH=%s/model python3 %s/tests/top/expected_masks.py %s --height %0d --start %0d --last %0d %s > %s.log 2>&1",
-                            repo_root, repo_root, model_folder, frame_height, start, last, options, model_folder);
+        command = $sformatf("PYTHONPATH=%s/model python3 %s/tests/top/expected_masks.py %s --width %0d --height %0d --start %0d --last %0d %s > %s.log 2>&1",
+                            repo_root, repo_root, model_folder, frame_width, frame_height, start, last, options,
+                            model_folder);
         status = $system(command);
         check(status == 0, $sformatf("expected masks not made, see %s.log", model_folder));
         model_valid.delete();

@@ -11,7 +11,7 @@
     endfunction
 
     function automatic int frame_of_completion(input int completion);
-        return frame_of_time(memory_mask.completion_time[completion] - frame_height * LINE_NS);
+        return frame_of_time(memory_mask.completion_time[completion] - frame_height * line_ns);
     endfunction
 
     // Newest input frame whose mask completed before a display frame start,
@@ -86,7 +86,7 @@
         mismatches = 0;
         for (int row = 0; row < frame_height; row++) begin
             page = 1088 * buffer + row;
-            for (int column = 0; column < FRAME_WIDTH / 8; column++) begin
+            for (int column = 0; column < frame_width / 8; column++) begin
                 word = memory_mask_chip.fetch(memory_mask_chip.address_of(page % 4, page / 4, column));
                 for (int index = 0; index < 8; index++) begin
                     pixel = 8 * column + index;
@@ -207,7 +207,7 @@
         wait_relock(loss_time, 600.0, relock_time);
         if (relock_time < 0) return;
         follow_relock(relock_time);
-        check(phy_reset_rise > loss_time - LINE_NS,
+        check(phy_reset_rise > loss_time - line_ns,
               $sformatf("%s: rx_phy_reset not asserted after the loss", what));
         check(phy_reset_fall - phy_reset_rise >= 4096.0 * 1000.0 / 90.0 * 0.99,
               $sformatf("%s: receive reset held %0.1f us, expected at least 4096 core clocks", what,
@@ -319,7 +319,7 @@
         for (int index = 0; index < memory_mask.completions && index < memory_mask.MAX_EVENTS; index++) begin
             finish = memory_mask.completion_time[index];
             if (finish <= since) continue;
-            frame_start = last_act_fs_before(finish - frame_height * LINE_NS);
+            frame_start = last_act_fs_before(finish - frame_height * line_ns);
             lines = lines_between(frame_start, finish) - frame_height;
             check(frame_start > 0 && lines <= deadline_lines,
                   $sformatf("mask completed %0.1f lines after the last line of its frame", lines));
@@ -393,7 +393,7 @@
         inject_crc_error(frame, 14);
         wait_link_line(frame, 15);
         loss_time = $realtime;
-        #(2.0 * LINE_NS);
+        #(2.0 * line_ns);
         read_register(LOSSES, losses);
         check(losses == 1, $sformatf("LOSSES %0d two lines after the fourth bad CRC, expected 1", losses));
 
@@ -423,10 +423,10 @@
         repeat (300) @(posedge rx_clk);
         rx_running = 0;
         stop_time = $realtime;
-        #(2.0 * CORE_LINE_TIME * 1000.0 / 90.0 + 1.2 * LINE_NS);
+        #(2.0 * CORE_LINE_TIME * 1000.0 / 90.0 + 1.2 * line_ns);
         read_register(LOSSES, losses);
         check(losses >= 1, $sformatf("LOSSES %0d within two line times of the last CRC-checked line", losses));
-        #(4.0 * LINE_NS);
+        #(4.0 * line_ns);
         rx_running = 1;
         check_recovery(stop_time, "input clock stop");
 
@@ -435,10 +435,10 @@
         repeat (500) @(posedge rx_clk);
         phy.frozen = 1;
         stop_time = $realtime;
-        #(2.0 * CORE_LINE_TIME * 1000.0 / 90.0 + 1.2 * LINE_NS);
+        #(2.0 * CORE_LINE_TIME * 1000.0 / 90.0 + 1.2 * line_ns);
         read_register(LOSSES, losses);
         check(losses >= 1, $sformatf("LOSSES %0d within two line times of frozen lanes", losses));
-        #(4.0 * LINE_NS);
+        #(4.0 * line_ns);
         phy.frozen = 0;
         check_recovery(stop_time, "frozen lanes");
     endtask
@@ -455,7 +455,7 @@
         repeat (200) @(posedge rx_clk);
         for (int lane = 0; lane < 4; lane++) phy.bit_offset[lane]++;
         slip_time = $realtime;
-        #(6.0 * LINE_NS);
+        #(6.0 * line_ns);
         read_register(LOSSES, losses);
         check(losses == 1, $sformatf("LOSSES %0d six lines after a slip of all lanes, expected 1", losses));
         check_recovery(slip_time, "slip of all lanes");
@@ -464,7 +464,7 @@
         repeat (200) @(posedge rx_clk);
         phy.bit_offset[1]++;
         slip_time = $realtime;
-        #(6.0 * LINE_NS);
+        #(6.0 * line_ns);
         read_register(LOSSES, losses);
         check(losses == 2, $sformatf("LOSSES %0d six lines after a slip of lane 1, expected 2", losses));
         check_recovery(slip_time, "slip of lane 1");
@@ -545,14 +545,14 @@
         // Counters are read in mid display frame, away from the claims, and
         // the frames are judged once the last one in the window has ended.
         @(monitor.frames);
-        #(8.0 * LINE_NS);
+        #(8.0 * line_ns);
         read_register(DISP_REPEATS, repeats_start);
         read_register(DISP_SKIPS, skips_start);
         window_start = $realtime;
         order_before = monitor.order_errors;
 
         repeat (display_frames) @(monitor.frames);
-        #(8.0 * LINE_NS);
+        #(8.0 * line_ns);
         read_register(DISP_REPEATS, repeats_end);
         read_register(DISP_SKIPS, skips_end);
         window_end = $realtime;
@@ -589,14 +589,14 @@
         // A display frame 6 lines shorter than the input frame repeats a mask
         // about every 7 frames, and one 8 lines longer skips one about every 6.
         write_display_timing(frame_height, frame_total - 6);
-        monitor.set_timing_next_frame(H_TOTAL, FRAME_WIDTH / 2, 1004, 1026, frame_total - 6, frame_height,
-                                      frame_height + 4, frame_height + 9);
+        monitor.set_timing_next_frame(line_clocks, frame_width / 2, display_sync_start, display_sync_end,
+                                      frame_total - 6, frame_height, frame_height + 4, frame_height + 9);
         repeat (2) @(monitor.frames);
         drift_phase("display frame 6 lines short", 10, 1, 0);
 
         write_display_timing(frame_height, frame_total + 8);
-        monitor.set_timing_next_frame(H_TOTAL, FRAME_WIDTH / 2, 1004, 1026, frame_total + 8, frame_height,
-                                      frame_height + 4, frame_height + 9);
+        monitor.set_timing_next_frame(line_clocks, frame_width / 2, display_sync_start, display_sync_end,
+                                      frame_total + 8, frame_height, frame_height + 4, frame_height + 9);
         repeat (2) @(monitor.frames);
         drift_phase("display frame 8 lines long", 8, 0, 1);
 
@@ -627,7 +627,7 @@
         int restart_frames, expected_clocks;
         read_register(LOSSES, losses_before);
         @(monitor.frames);
-        #(20.0 * LINE_NS);
+        #(20.0 * line_ns);
         monitor.stop();
         disp_pll_locked = 0;
         repeat (100) @(posedge disp_clk);
@@ -636,7 +636,7 @@
         restart_frames = monitor.frames;
 
         wait (monitor.synced);
-        expected_clocks = (frame_total - frame_height) * H_TOTAL;
+        expected_clocks = (frame_total - frame_height) * line_clocks;
         note($sformatf("display domain reset: first active line %0d clocks after release, %0d of blanking expected",
                        monitor.start_to_sync_clocks, expected_clocks));
         check(monitor.start_to_sync_clocks >= expected_clocks && monitor.start_to_sync_clocks <= expected_clocks + 64,
@@ -678,7 +678,7 @@
         logic [15:0] value, losses;
         realtime loss_time;
         @(monitor.frames);
-        #(2.0 * LINE_NS);
+        #(2.0 * line_ns);
         force_core_reset(1'b1);
         loss_time = $realtime;
         repeat (20) @(posedge core_clk);
@@ -808,7 +808,7 @@
             frame_start = act_fs_time[frame + 1];
             check(cleared_read + 1000.0 >= frame_start,
                   $sformatf("APPLY_PENDING cleared %0.1f us before the next frame start", (frame_start - cleared_read) / 1000.0));
-            check(cleared_read - frame_start <= LINE_NS,
+            check(cleared_read - frame_start <= line_ns,
                   $sformatf("APPLY_PENDING cleared %0.1f us after the next frame start", (cleared_read - frame_start) / 1000.0));
         end
 
@@ -859,14 +859,14 @@
         // Display timing written in mid display frame is taken at the next
         // display frame start, not before and not later.
         @(monitor.frames);
-        #(2.0 * LINE_NS);
+        #(2.0 * line_ns);
         resyncs_before = monitor.resyncs;
         spi.write(DISP_H_SYNC_START, 16'd1010);
         spi.write(DISP_H_SYNC_END, 16'd1040);
         spi.write(DISP_V_SYNC_START, 16'(frame_height + 2));
         spi.write(DISP_V_SYNC_END, 16'(frame_height + 6));
         spi.write(DISP_V_TOTAL, 16'(frame_total + 4));
-        monitor.set_timing_next_frame(H_TOTAL, FRAME_WIDTH / 2, 1010, 1040, frame_total + 4, frame_height,
+        monitor.set_timing_next_frame(line_clocks, frame_width / 2, 1010, 1040, frame_total + 4, frame_height,
                                       frame_height + 2, frame_height + 6);
         repeat (3) @(monitor.frames);
         check(monitor.resyncs == resyncs_before + 1,
@@ -889,7 +889,7 @@
             monitor.stop();
             disp_pll_locked = 0;
             wait_link_line(link_frame + 1, 4 + phase);
-            repeat (phase * H_TOTAL / 4) @(posedge rx_clk);
+            repeat (phase * line_clocks / 4) @(posedge rx_clk);
             disp_pll_locked = 1;
             monitor.start();
             start_frames = monitor.frames;
@@ -898,9 +898,9 @@
             check(monitor.log_refined[start_frames], $sformatf("display started at phase %0d/4: no refined frame", phase));
         end
 
-        spi.write(DISP_H_TOTAL, 16'(H_TOTAL + 3));
-        monitor.set_timing_next_frame(H_TOTAL + 3, FRAME_WIDTH / 2, 1004, 1026, frame_total, frame_height,
-                                      frame_height + 4, frame_height + 9);
+        spi.write(DISP_H_TOTAL, 16'(line_clocks + 3));
+        monitor.set_timing_next_frame(line_clocks + 3, frame_width / 2, display_sync_start, display_sync_end,
+                                      frame_total, frame_height, frame_height + 4, frame_height + 9);
         repeat (9) @(monitor.frames);
 
         read_register(DISP_UNDERFLOWS, underflows);
@@ -950,8 +950,8 @@
         memory_check_from = relock_frame;
 
         // Masks of A, B and C complete in memory.
-        while (memory_mask.completions_after(relock_time) < 3 && $realtime - relock_time < 4.0 * frame_total * LINE_NS)
-            #(LINE_NS);
+        while (memory_mask.completions_after(relock_time) < 3 && $realtime - relock_time < 4.0 * frame_total * line_ns)
+            #(line_ns);
         last_completion = memory_mask.nth_completion_after(relock_time, 3);
         check(last_completion > 0, $sformatf("%0d masks complete within four frames of relock, expected 3",
                                              memory_mask.completions_after(relock_time)));
@@ -1041,9 +1041,9 @@
             check(pair_count[frame] == frame_height / 2 && pair_order_errors[frame] == 0,
                   $sformatf("frame %0d: %0d row pairs, %0d out of order, expected %0d in order", frame,
                             pair_count[frame], pair_order_errors[frame], frame_height / 2));
-            check(pair_run_min[frame] == FRAME_WIDTH && pair_run_max[frame] == FRAME_WIDTH,
+            check(pair_run_min[frame] == frame_width && pair_run_max[frame] == frame_width,
                   $sformatf("frame %0d: pair output runs of %0d to %0d clocks, expected %0d", frame,
-                            pair_run_min[frame], pair_run_max[frame], FRAME_WIDTH));
+                            pair_run_min[frame], pair_run_max[frame], frame_width));
             pairs += pair_count[frame];
             clocks_sum += pair_clocks_sum[frame];
             if (pair_clocks_max[frame] > clocks_max) clocks_max = pair_clocks_max[frame];
@@ -1053,6 +1053,526 @@
             note($sformatf("FIGURE pairs frame=all count=%0d clocks_mean=%0.1f clocks_max=%0d",
                            pairs, real'(clocks_sum) / pairs, clocks_max));
         check(path_flag_clocks == 0, $sformatf("pixel path overrun or late flags high for %0d clocks", path_flag_clocks));
+    endtask
+
+    // NARROW LINES
+    // Frames `width` pixels wide on input lines of `clocks` link clocks. The
+    // display line is as long, so display and input frames last as long.
+    task automatic narrow_lines(input int width, input int clocks);
+        frame_width = width;
+        line_clocks = clocks;
+        line_ns = clocks * LINK_PERIOD_NS;
+        core_line_time = int'(clocks * 90.0 / 74.25);
+        display_sync_start = width / 2 + 4;
+        display_sync_end = width / 2 + 10;
+        transmitter.set_format(width, clocks);
+        memory_luma.row_words = width / 4;
+        memory_mask.row_words = width / 8;
+        monitor.mask_width = width;
+    endtask
+
+    // STORED LUMA
+    // The previous-frame reader opens only a stored frame, so every row it
+    // fetches from the luma SDRAM must be the row sent in that line of the
+    // frame before the one in progress.
+    bit luma_check = 0;
+    int luma_rows_read [int];
+    int luma_rows_wrong [int];
+    int luma_reports = 0;
+
+    task automatic check_luma_read(input int page);
+        int frame, row, wrong, first_wrong;
+        logic [31:0] word, expected, first_word, first_expected;
+
+        frame = link_frame - 1;
+        row = page % 1088;
+        if (!luma_rows_read.exists(frame)) begin
+            luma_rows_read[frame] = 0;
+            luma_rows_wrong[frame] = 0;
+        end
+        luma_rows_read[frame]++;
+        if (row >= frame_height) begin
+            luma_rows_wrong[frame]++;
+            check(0, $sformatf("luma READ of page %0d, line %0d of a %0d-line frame", page, row, frame_height));
+            return;
+        end
+
+        wrong = 0;
+        first_wrong = -1;
+        for (int column = 0; column < frame_width / 4; column++) begin
+            word = memory_luma_chip.fetch(memory_luma_chip.address_of(page % 4, page / 4, column));
+            for (int index = 0; index < 4; index++)
+                expected[8 * index +: 8] = link_tx_pkg::luma_value(frame, row, 4 * column + index);
+            if (word !== expected) begin
+                if (first_wrong < 0) begin
+                    first_wrong = column;
+                    first_word = word;
+                    first_expected = expected;
+                end
+                wrong++;
+            end
+        end
+        if (wrong == 0) return;
+
+        luma_rows_wrong[frame]++;
+        luma_reports++;
+        if (luma_reports <= 12)
+            note($sformatf("LUMA frame=%0d line=%0d buffer=%0d: %0d of %0d words differ, word %0d holds %h, sent %h",
+                           frame, row, page / 1088, wrong, frame_width / 4, first_wrong, first_word,
+                           first_expected));
+    endtask
+
+    initial forever begin
+        @(memory_luma.reads);
+        if (luma_check) check_luma_read(memory_luma.read_page);
+    end
+
+    // Rows read back as the previous luma of frames from..to.
+    task automatic check_stored_luma(input int from, input int to, input string what);
+        int read, wrong;
+        read = 0;
+        wrong = 0;
+        for (int frame = from; frame <= to; frame++)
+            if (luma_rows_read.exists(frame)) begin
+                read += luma_rows_read[frame];
+                wrong += luma_rows_wrong[frame];
+            end
+        note($sformatf("%s: %0d luma rows of frames %0d to %0d read back as previous luma, %0d differ from the rows sent",
+                       what, read, from, to, wrong));
+        check(wrong == 0, $sformatf("%s: %0d stored luma rows of frames %0d to %0d differ from the rows sent",
+                                    what, wrong, from, to));
+    endtask
+
+    // STREAM CHECKS
+    // From frame `start` on, masks are compared with the model chain that
+    // starts there, in the mask SDRAM and on the output link, and every luma
+    // row read back as previous luma with the row sent. The TAG offset is
+    // taken from the core's frame number in mid-frame.
+    int stream_start = -1;
+    int stream_mask_errors = 0;
+    int stream_compared = 0;
+
+    task automatic watch_streams(input int start, input string options);
+        int tag_offset;
+        if (link_line < 2) wait_link_line(link_frame, 2);
+        tag_offset = (core_frame_number() - link_frame) & 3;
+        make_model_masks(start, link_frame + 14, options);
+        follow_model_masks(tag_offset);
+        if (stream_start != start) memory_mismatches.delete();
+        memory_check_from = start;
+        stream_start = start;
+        stream_mask_errors = monitor.mask_errors;
+        stream_compared = monitor.compared_frames;
+        luma_check = 1;
+    endtask
+
+    // Frames from..to: their masks read back from memory equal the model,
+    // every refined display frame since watch_streams equals it, and no
+    // luma row read back since the start of the test differs from the row
+    // sent. Each frame after `from` whose model mask is valid must have had
+    // its whole previous frame read back.
+    task automatic check_streams(input int from, input int to, input string what);
+        int missing;
+        check_stored_luma(stream_start, to, what);
+        missing = 0;
+        for (int frame = from; frame <= to; frame++) begin
+            if (!memory_mismatches.exists(frame)) begin
+                missing++;
+                note($sformatf("%s: mask of frame %0d not read back from the mask SDRAM", what, frame));
+                continue;
+            end
+            if (model_valid.exists(frame) && model_valid[frame] != 0)
+                check(luma_rows_read.exists(frame - 1) && luma_rows_read[frame - 1] >= frame_height,
+                      $sformatf("%s: %0d luma rows of frame %0d read back for the refined mask of frame %0d",
+                                what, luma_rows_read.exists(frame - 1) ? luma_rows_read[frame - 1] : 0,
+                                frame - 1, frame));
+        end
+        check(missing == 0, $sformatf("%s: %0d masks of frames %0d to %0d never completed in the mask SDRAM",
+                                      what, missing, from, to));
+        check(monitor.mask_errors == stream_mask_errors,
+              $sformatf("%s: %0d display frames differ from the model", what, monitor.mask_errors - stream_mask_errors));
+        check(monitor.compared_frames > stream_compared,
+              $sformatf("%s: no display frame compared with the model", what));
+        note($sformatf("%s: %0d display frames compared with the model, %0d differ", what,
+                       monitor.compared_frames - stream_compared, monitor.mask_errors - stream_mask_errors));
+    endtask
+
+    // Counters since the last CLEAR_COUNTERS.
+    task automatic check_link_counters(input int bad_lines_expected, input int damaged_expected,
+                                       input int losses_expected, input string what);
+        logic [15:0] bad_lines, damaged, losses;
+        read_register(BAD_LINES, bad_lines);
+        read_register(DAMAGED_FRAMES, damaged);
+        read_register(LOSSES, losses);
+        note($sformatf("%s: BAD_LINES %0d, DAMAGED_FRAMES %0d, LOSSES %0d", what, bad_lines, damaged, losses));
+        check(bad_lines == 16'(bad_lines_expected),
+              $sformatf("%s: BAD_LINES %0d, expected %0d", what, bad_lines, bad_lines_expected));
+        check(damaged == 16'(damaged_expected),
+              $sformatf("%s: DAMAGED_FRAMES %0d, expected %0d", what, damaged, damaged_expected));
+        check(losses == 16'(losses_expected),
+              $sformatf("%s: LOSSES %0d, expected %0d", what, losses, losses_expected));
+    endtask
+
+    // Narrow frames at the fastest line rate of the link, with the SDRAMs
+    // ready before the receive lock rises.
+    task automatic bring_up_narrow(input int width);
+        narrow_lines(width, width / 2 + 18);
+        link_after_memory = 1;
+        bring_up();
+    endtask
+
+    // ENTRY COUNT
+    // One active line of frame N has one data entry too many or too few. N
+    // is damaged, and every later frame must still be stored row for row.
+    task automatic entry_count_case(input int extra, input bit crc_symbol, input string what);
+        int frame;
+
+        bring_up_narrow(64);
+        clear_counters_mid_frame();
+        frame = link_frame + 1;
+
+        // A flipped bit in the CRC symbol makes the CRC word a data entry of
+        // the line, which then has no CRC word.
+        if (crc_symbol) begin
+            inject_frame.push_back(frame);
+            inject_line.push_back(5);
+            inject_clock.push_back(frame_width / 2);
+            inject_flip.push_back(28'h1 << 21);
+        end else begin
+            transmitter.add_line_length(frame, 5, extra);
+        end
+        watch_streams(relock_frame, $sformatf("--damaged %0d", frame));
+
+        wait_link_line(frame + 6, 4);
+        check(!crc_symbol || injected == 1, $sformatf("%s: %0d errors injected, expected 1", what, injected));
+        check_link_counters(1, 1, 0, what);
+        check_streams(frame + 1, frame + 5, what);
+    endtask
+
+    task automatic test_crc_symbol_error();
+        entry_count_case(1, 1, "CRC symbol decoded as data");
+    endtask
+
+    task automatic test_long_line();
+        entry_count_case(1, 0, "33 data clocks");
+    endtask
+
+    task automatic test_short_line();
+        entry_count_case(-1, 0, "31 data clocks");
+    endtask
+
+    // Four lines of the wrong length within 16 lines, each with a good CRC
+    // over its data clocks, are a burst of bad lines.
+    task automatic test_wrong_length_burst();
+        int frame;
+        realtime loss_time;
+        logic [15:0] losses, bad_lines;
+
+        bring_up_narrow(64);
+        watch_streams(relock_frame, "");
+        clear_counters_mid_frame();
+        frame = link_frame + 1;
+        transmitter.add_line_length(frame, 2, 1);
+        transmitter.add_line_length(frame, 6, -1);
+        transmitter.add_line_length(frame, 10, 1);
+        transmitter.add_line_length(frame, 14, -1);
+        wait_link_line(frame, 15);
+        loss_time = $realtime;
+        #(3.0 * line_ns);
+        read_register(LOSSES, losses);
+        read_register(BAD_LINES, bad_lines);
+        note($sformatf("four lines of the wrong length: BAD_LINES %0d, LOSSES %0d", bad_lines, losses));
+        check(bad_lines == 4, $sformatf("BAD_LINES %0d after four lines of the wrong length, expected 4", bad_lines));
+        check(losses == 1, $sformatf("LOSSES %0d after four bad lines within 16 lines, expected 1", losses));
+        if (losses == 1) check_recovery(loss_time, "wrong-length burst");
+    endtask
+
+    // MEMORY READINESS
+    // Time from a memory lock to the end of initialization: the reset
+    // release, 8 + 26,700 NOP, PRECHARGE ALL and 2 NOP, eight refreshes of
+    // 15 clocks and the MODE REGISTER SET, at 7.5 ns.
+    localparam real POWER_UP_INIT_NS = 26836 * 7.5;
+
+    // Ready is taken at the later LOAD MODE REGISTER of the two SDRAMs.
+    function automatic realtime memory_ready_time();
+        return memory_luma.mode_time > memory_mask.mode_time ? memory_luma.mode_time : memory_mask.mode_time;
+    endfunction
+
+    // First frame that starts after both `relock_time` and the memory is
+    // ready, which is the first frame the design may store. -1 if an ACT_FS
+    // lies so close to the ready time that either frame could be first.
+    function automatic int first_storable_frame(input realtime relock_time);
+        realtime ready = memory_ready_time();
+        foreach (act_fs_time[index]) begin
+            if (act_fs_time[index] < relock_time) continue;
+            if (act_fs_time[index] > ready - 300.0 && act_fs_time[index] < ready + 300.0) return -1;
+            if (act_fs_time[index] > ready) return index;
+        end
+        return -2;
+    endfunction
+
+    // The transmitter holds a blanking line while the link aligns. The hold
+    // is released so that frame A starts at a line boundary, and the memory
+    // lock is raised so that both SDRAMs are ready `lead_ns` before A + 1
+    // starts. Returns A.
+    task automatic place_frames_around_ready(input real lead_ns, output int first);
+        realtime line_start, act_fs, lock_time, release_time;
+        real frame_ns;
+        int lines_to_start, step;
+
+        frame_ns = frame_total * line_ns;
+        lines_to_start = frame_total - transmitter.hold_line;
+        while (link_clock != 0) @(posedge rx_clk);
+        line_start = $realtime;
+        step = 1;
+        forever begin
+            act_fs = line_start + (step + lines_to_start) * line_ns;
+            lock_time = act_fs + frame_ns - lead_ns - POWER_UP_INIT_NS;
+            if (lock_time > $realtime + 1000.0) break;
+            step++;
+        end
+        release_time = line_start + (step + 0.5) * line_ns;
+        first = link_frame + 1;
+        note($sformatf("frame %0d placed at %0.3f us, memory lock at %0.3f us", first, act_fs / 1000.0,
+                       lock_time / 1000.0));
+        fork
+            begin
+                #(lock_time - $realtime);
+                mem_pll_locked = 1;
+            end
+            begin
+                #(release_time - $realtime);
+                transmitter.hold = 0;
+            end
+        join
+    endtask
+
+    // Power-up with the memory lock held low and the transmitter in
+    // blanking until the link is aligned.
+    task automatic power_up_held(input int width);
+        logic [15:0] status;
+        narrow_lines(width, width / 2 + 18);
+        memory_lock_held = 1;
+        transmitter.hold = 1;
+        power_up();
+        wait_status(16'h0002, 1500.0, "alignment with the memory held in reset");
+        read_register(STATUS, status);
+        check(!status[STATUS_MEM_READY], $sformatf("STATUS %h shows the memory ready while its PLL is unlocked", status));
+    endtask
+
+    // After the placement: the link relocked at A, the memory was ready
+    // lead_ns before A + 1 started, and A + 1 is the first frame to store.
+    task automatic check_placement(input int first, input real lead_ns, input string what);
+        realtime relock_time, ready;
+        int storable;
+        wait_relock(0.0, 2.0 * frame_total, relock_time);
+        check(relock_time > 0 && frame_of_time(relock_time) == first,
+              $sformatf("%s: relock at frame %0d, placed frame %0d", what, frame_of_time(relock_time), first));
+        wait_link_frame(first + 1);
+        ready = memory_ready_time();
+        note($sformatf("%s: relock frame %0d, both SDRAMs ready %0.3f us before frame %0d starts", what, first,
+                       (act_fs_time[first + 1] - ready) / 1000.0, first + 1));
+        check(ready > act_fs_time[first] && act_fs_time[first + 1] - ready > lead_ns - 400.0
+              && act_fs_time[first + 1] - ready < lead_ns + 400.0,
+              $sformatf("%s: memory ready %0.3f us before frame %0d starts, placed %0.3f us", what,
+                        (act_fs_time[first + 1] - ready) / 1000.0, first + 1, lead_ns / 1000.0));
+        storable = first_storable_frame(act_fs_time[first]);
+        check(storable == first + 1, $sformatf("%s: first frame to store is %0d, expected %0d", what, storable,
+                                               first + 1));
+    endtask
+
+    // Frames from the first storable one: its mask all-clear and invalid,
+    // the next ones refined, in memory and on the output link, and the
+    // stored luma exact throughout.
+    task automatic check_stored_from(input int chain, input string what);
+        realtime chain_time;
+        chain_time = act_fs_time[chain];
+        follow_relock(chain_time);
+        stream_start = chain;
+        stream_mask_errors = monitor.mask_errors;
+        stream_compared = monitor.compared_frames;
+        luma_check = 1;
+        check_relock_masks(chain_time, what);
+        check_streams(chain, chain + RELOCK_MASKS, what);
+    endtask
+
+    // Case b: a 512-pixel frame A fills the luma write FIFO twice over
+    // before the SDRAMs are ready.
+    task automatic test_write_fifo_overflow();
+        int first;
+        power_up_held(512);
+        luma_check = 1;
+        place_frames_around_ready(2000.0, first);
+        check_placement(first, 2000.0, "write FIFO overflow");
+        check_stored_from(first + 1, "write FIFO overflow");
+    endtask
+
+    // Case c: the 16 rows of frame A wait in the luma write FIFO for the
+    // SDRAMs, and A + 1 starts 1 us after they are ready, while A's rows are
+    // still being written.
+    task automatic test_rows_queued_at_ready();
+        int first;
+        power_up_held(64);
+        luma_check = 1;
+        place_frames_around_ready(1000.0, first);
+        check_placement(first, 1000.0, "rows queued at ready");
+        check_stored_from(first + 1, "rows queued at ready");
+    endtask
+
+    // Case a: the memory PLL unlocks for about 700 us, longer than the loss
+    // hold and the relock of the link. Frames arrive for 450 us, then the
+    // transmitter holds a blanking line while the link relocks once more, so
+    // that the relock frame A can be placed. The lock returns so that the
+    // memory is ready in the middle of A's active lines.
+    localparam real LATER_INIT_NS = 133 * 7.5;  // 8 NOP, PRECHARGE ALL, 8 refreshes, MODE
+
+    task automatic test_memory_reset_long();
+        realtime loss_time, relock_write, line_start, act_fs, lock_time, relock_time;
+        int first, chain, lines_to_start;
+
+        bring_up_narrow(64);
+        watch_streams(relock_frame, "");
+        wait_link_line(link_frame + 1, 10);
+        mem_pll_locked = 0;
+        loss_time = $realtime;
+        memory_luma.mark();
+        memory_mask.mark();
+
+        #(450.0e3);
+        transmitter.hold = 1;
+        wait_link_line(link_frame, transmitter.hold_line + 1);
+        spi.write(COMMAND, RELOCK);
+        relock_write = $realtime;
+        while (phy_reset_fall < relock_write && $realtime - relock_write < 100.0e3) #(1000.0);
+        check(phy_reset_fall > relock_write, "no receive reset after RELOCK");
+        wait_status(16'h0002, 1500.0, "alignment on held blanking lines");
+
+        lines_to_start = frame_total - transmitter.hold_line;
+        while (link_clock != 0) @(posedge rx_clk);
+        line_start = $realtime;
+        act_fs = line_start + (1 + lines_to_start) * line_ns;
+        lock_time = act_fs + frame_height / 2 * line_ns - LATER_INIT_NS;
+        first = link_frame + 1;
+        #(1.5 * line_ns);
+        transmitter.hold = 0;
+        #(lock_time - $realtime);
+        mem_pll_locked = 1;
+        note($sformatf("memory PLL unlocked for %0.1f us", (lock_time - loss_time) / 1000.0));
+
+        wait_relock(relock_write, 200.0, relock_time);
+        if (relock_time < 0) return;
+        wait_link_frame(first + 1);
+        check_initialization(memory_luma.initialization_fault(), "luma SDRAM");
+        check_initialization(memory_mask.initialization_fault(), "mask SDRAM");
+        chain = first_storable_frame(relock_time);
+        note($sformatf("relock frame %0d, memory ready %0.1f lines into it, first frame to store %0d",
+                       frame_of_time(relock_time), lines_between(act_fs_time[first], memory_ready_time()), chain));
+        check(frame_of_time(relock_time) == first, $sformatf("relock at frame %0d, placed frame %0d",
+                                                             frame_of_time(relock_time), first));
+        check(memory_ready_time() > act_fs_time[first] + 2.0 * line_ns
+              && memory_ready_time() < act_fs_time[first] + (frame_height - 2) * line_ns,
+              $sformatf("memory ready %0.1f lines after the relock frame started, placed in its active lines",
+                        lines_between(act_fs_time[first], memory_ready_time())));
+        if (chain < 0) return;
+        check_stored_from(chain, "long memory reset");
+    endtask
+
+    // END AFTER A LOSS
+    // The receive lock drops while the last row burst of frame N is on the
+    // SDRAM bus, so the loss flush cuts it. N must not end: the display
+    // answers the mask completed before N, and MASKS_WRITTEN counts only
+    // masks that completed.
+    task automatic cut_last_burst(input bit mask_channel, input string what);
+        int frame, tag_offset, full_masks, claimed, shown, buffer;
+        realtime loss_time, act_fs, cleared_time, read_time, next_mask;
+        logic [15:0] written;
+
+        clear_counters_mid_frame();
+        cleared_time = $realtime;
+        shown = 0;
+        if (link_line < 2) wait_link_line(link_frame, 2);
+        tag_offset = (core_frame_number() - link_frame) & 3;
+        frame = link_frame + 1;
+        wait_link_frame(frame);
+        act_fs = act_fs_time[frame];
+
+        // The loss takes about 15 memory clocks to reach a writer. A luma row
+        // of 16 words is cut when the lock drops at the ACTIVE of its page,
+        // but a mask row of 8 words has to be aimed at earlier, so the lock
+        // drops 4 clocks into the burst of the row before, which the last
+        // row follows straight away.
+        if (mask_channel) begin
+            wait (memory_mask.in_write && memory_mask.write_page % 1088 == frame_height - 2
+                  && $realtime > act_fs + frame_height * line_ns);
+            repeat (4) @(posedge mem_clk);
+        end else begin
+            wait (memory_luma.in_write && memory_luma.write_page % 1088 == frame_height - 2
+                  && $realtime > act_fs + (frame_height - 2) * line_ns);
+            buffer = memory_luma.write_page / 1088;
+            wait (memory_luma.active_page == 1088 * buffer + frame_height - 1);
+        end
+        rx_pll_locked = 0;
+        loss_time = $realtime;
+        repeat (64) @(posedge core_clk);
+        rx_pll_locked = 1;
+
+        // the cut burst on the bus
+        #(1000.0);
+        if (mask_channel) begin
+            check(memory_mask.completions > 0
+                  && memory_mask.completion_time[memory_mask.completions - 1] > loss_time
+                  && memory_mask.completion_words[memory_mask.completions - 1] < frame_width / 8,
+                  $sformatf("%s: the loss did not cut the last mask row burst of frame %0d", what, frame));
+        end else begin
+            check(memory_luma.completions > 0
+                  && memory_luma.completion_time[memory_luma.completions - 1] > loss_time
+                  && memory_luma.completion_words[memory_luma.completions - 1] < frame_width / 4,
+                  $sformatf("%s: the loss did not cut the last luma row burst of frame %0d", what, frame));
+        end
+        note($sformatf("%s: receive lock dropped %0.1f link clocks after the last data clock of frame %0d, %0d words of its last %s row written",
+                       what, (loss_time - act_fs - (frame_height - 1) * line_ns) / LINK_PERIOD_NS - frame_width / 2 + 1,
+                       frame, mask_channel ? memory_mask.completion_words[memory_mask.completions - 1]
+                                           : memory_luma.completion_words[memory_luma.completions - 1],
+                       mask_channel ? "mask" : "luma"));
+
+        // MASKS_WRITTEN counts the masks that completed whole.
+        read_time = $realtime;
+        read_register(MASKS_WRITTEN, written);
+        full_masks = 0;
+        for (int index = 0; index < memory_mask.completions; index++)
+            if (memory_mask.completion_words[index] == frame_width / 8
+                && memory_mask.completion_time[index] > cleared_time
+                && memory_mask.completion_time[index] < read_time) full_masks++;
+        note($sformatf("%s: MASKS_WRITTEN %0d, %0d whole masks completed on the mask SDRAM since the counters were cleared",
+                       what, written, full_masks));
+        check(int'(written) == full_masks,
+              $sformatf("%s: MASKS_WRITTEN %0d, %0d masks completed", what, written, full_masks));
+
+        // Display frames claimed after the loss, until the next mask
+        // completes, show the mask of N - 1.
+        claimed = monitor.frames;
+        repeat (2) @(monitor.frames);
+        next_mask = memory_mask.nth_completion_after(loss_time + 1000.0, 1);
+        for (int index = claimed; index < monitor.frames && index < monitor.MAX_FRAMES; index++) begin
+            if (monitor.log_time[index] <= loss_time + CLAIM_WINDOW_NS) continue;
+            if (next_mask > 0 && monitor.log_time[index] > next_mask - CLAIM_WINDOW_NS) continue;
+            shown++;
+            note($sformatf("%s: display frame claimed %0.1f us after the loss: TAG %0d REFINED %0d", what,
+                           (monitor.log_time[index] - loss_time) / 1000.0, monitor.log_tag[index],
+                           monitor.log_refined[index]));
+            check(monitor.log_tag[index] == (frame - 1 + tag_offset) % 4,
+                  $sformatf("%s: display frame claimed after the loss has TAG %0d, the mask completed before frame %0d has TAG %0d",
+                            what, monitor.log_tag[index], frame, (frame - 1 + tag_offset) % 4));
+            check(!monitor.log_refined[index], $sformatf("%s: refined display frame after the loss", what));
+        end
+        check(shown > 0, $sformatf("%s: no display frame claimed between the loss and the next mask", what));
+        check_recovery(loss_time, what);
+    endtask
+
+    task automatic test_loss_cuts_last_burst();
+        bring_up_narrow(64);
+        cut_last_burst(1, "mask burst cut");
+        cut_last_burst(0, "luma burst cut");
     endtask
 
     // HISTORY
@@ -1084,6 +1604,8 @@
         end
     endtask
 
+    `include "tests_resize.svh"
+
     // DISPATCH
     task automatic run_test(input string name);
         case (name)
@@ -1099,6 +1621,15 @@
             "display_sweep": test_display_sweep();
             "steady_state": test_steady_state();
             "full_frame": test_full_frame();
+            "relock_resize": test_relock_resize();
+            "crc_symbol_error": test_crc_symbol_error();
+            "long_line": test_long_line();
+            "short_line": test_short_line();
+            "wrong_length_burst": test_wrong_length_burst();
+            "memory_reset_long": test_memory_reset_long();
+            "write_fifo_overflow": test_write_fifo_overflow();
+            "rows_queued_at_ready": test_rows_queued_at_ready();
+            "loss_cuts_last_burst": test_loss_cuts_last_burst();
             default: check(0, $sformatf("unknown test '%s'", name));
         endcase
     endtask

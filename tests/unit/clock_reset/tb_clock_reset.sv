@@ -166,7 +166,7 @@ module tb_clock_reset;
             `MEASURE_LAG(mem_clk, mem_clk, 7.5, lag)
         else
             `MEASURE_LAG(mem_clk, mem_clk_shifted, 7.5, lag)
-        check("shifted memory clock lags 135 degrees", 64'(near(lag, 2.8125, 0.05)), 64'd1);
+        check("shifted memory clock lags 123.75 degrees", 64'(near(lag, 2.578125, 0.05)), 64'd1);
         `MEASURE_LAG(mem_clk_b, mem_clk_shifted_b, 7.5, lag)
         check("phase parameter 180 degrees", 64'(near(lag, 3.75, 0.05)), 64'd1);
 

@@ -7,7 +7,7 @@ module tb_frame_ctrl;
     logic rx_valid = 0; logic [31:0] rx_data = 0;
     logic rec_valid; logic [7:0] rec_block_row, rec_block_col, rec_fx, rec_bx; logic [6:0] rec_fy, rec_by;
     localparam int W = 1920, H = 16, VT = 40;
-    frame_ctrl dut (.clk(clk), .reset(reset), .width(11'(W)), .height(11'(H)), .line_time(16'd1334), .mask_timeout(16'd1189),
+    frame_ctrl dut (.clk(clk), .reset(reset), .width(11'(W)), .height(11'(H)), .line_time(16'd1334), .mask_timeout(16'd1189), .mem_ready(1'b1),
         .rx_valid(rx_valid), .rx_ready(), .rx_data(rx_data), .rx_flushed(1'b0), .loss(1'b0), .link_locked(1'b1),
         .aligned_event(), .frame_start_event(), .line_end_event(), .line_good(), .frame_end_event(), .frame_damaged(),
         .cur_valid(), .cur_pixels(), .cur_line_start(), .cur_frame_start(),
@@ -16,13 +16,13 @@ module tb_frame_ctrl;
         .path_warp_req_valid(1'b0), .path_warp_req_ready(), .path_warp_req_row(11'd0), .path_warp_valid(), .path_warp_ready(1'b0), .path_warp_data(), .path_warp_last(),
         .path_mask_valid(1'b0), .path_mask_ready(), .path_mask_data(32'd0), .path_mask_last(1'b0),
         .path_prev_req_valid(1'b0), .path_prev_req_ready(), .path_prev_req_row(11'd0), .path_prev_valid(), .path_prev_ready(1'b0), .path_prev_data(), .path_prev_last(),
-        .luma_wr_valid(), .luma_wr_ready(1'b1), .luma_wr_data(), .luma_wr_last(),
+        .luma_wr_valid(), .luma_wr_ready(1'b1), .luma_wr_data(), .luma_wr_last(), .luma_wr_first(), .luma_wr_level(11'd0),
         .prev_req_valid(), .prev_req_ready(1'b1), .prev_req_row(), .prev_rd_valid(1'b0), .prev_rd_ready(), .prev_rd_data(32'd0), .prev_rd_last(1'b0),
-        .mask_wr_valid(), .mask_wr_ready(1'b1), .mask_wr_data(), .mask_wr_last(),
+        .mask_wr_valid(), .mask_wr_ready(1'b1), .mask_wr_data(), .mask_wr_last(), .mask_wr_first(),
         .warp_req_valid(), .warp_req_ready(1'b1), .warp_req_row(), .warp_rd_valid(1'b0), .warp_rd_ready(), .warp_rd_data(32'd0), .warp_rd_last(1'b0),
         .event_valid(), .event_ready(1'b1), .event_code(), .event_frame(), .event_flag(),
         .answer_valid(1'b0), .answer_code(4'd0), .answer_ok(1'b0), .answer_frame(8'd0),
-        .count_frame_in(), .count_mask_written(), .count_damaged(), .count_bad_line(), .mask_latency(), .mask_latency_pulse());
+        .count_frame_in(), .count_damaged(), .count_bad_line(), .mask_latency());
     int errors = 0, seen = 0;
     int cur_frame = 0;
     always @(posedge clk) if (rec_valid) begin

@@ -78,6 +78,38 @@ simulate() {
 
 simulate traffic_and_reset pass "$repo/rtl/mem/sdram_ctrl.sv" "$system"
 
+# SIZE CHANGES
+# The same bench changes WIDTH and HEIGHT just after the grant of one kind of
+# burst, from 256 x 16 to 64 x 40, and back in a previous-frame read.
+bench_run() {
+    local log=$1 binary=$build/obj_traffic_and_reset/Vtb_mem_system
+    shift
+    if [ -x "$binary" ]; then
+        timeout 600 "$binary" "$@" >"$log" 2>&1
+    else
+        echo "FAIL bench not built" >"$log"
+    fi
+}
+
+for kind in luma_write prev_read mask_write warp_read display; do
+    bench_run "$build/shrink_in_$kind.log" +change="$kind"
+    record "shrink_in_$kind" pass "$build/shrink_in_$kind.log"
+done
+bench_run "$build/grow_in_prev_read.log" +change=prev_read +grow
+record grow_in_prev_read pass "$build/grow_in_prev_read.log"
+
+# A change made too late to cross inside the burst must be reported as
+# undecided, never passed.
+log=$build/late_change.log
+bench_run "$log" +change=mask_write +change_delay=60
+if grep -q "too late to decide" "$log" && ! grep -q "^PASS" "$log"; then
+    passed=$((passed + 1))
+    echo "ok      late_change"
+else
+    failed=$((failed + 1))
+    echo "FAILED  late_change (see $log)"
+fi
+
 # BAD INPUTS
 # A read latency one clock late must corrupt the data, a sequencer with a
 # short precharge wait must be caught by the command rules, a crossing that

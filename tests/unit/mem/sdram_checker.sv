@@ -3,7 +3,7 @@
 
 module sdram_checker #(
     parameter string NAME             = "sdram",
-    parameter int    REFRESH_LIMIT    = 1040 + 520   // one interval plus the longest burst
+    parameter int    REFRESH_LIMIT    = 1040 + 487   // one interval plus the longest burst
 ) (
     input logic        clk,
     input logic        cke,
@@ -34,6 +34,13 @@ module sdram_checker #(
     int initializations = 0;
     int longest_refresh_gap = 0;
 
+    // BURST LOG
+    // One entry per ACTIVE, in order. The length is the clocks from READ or
+    // WRITE to BURST TERMINATE, and stays -1 for a burst that a reset cut.
+    localparam int PAGE_WORDS = 512;
+    int      burst_length [$];
+    realtime burst_access_time [$];
+
     // STATE
     int  last_command = -1000;          // any command other than NOP
     int  active_at [4] = '{-1000, -1000, -1000, -1000};
@@ -51,6 +58,9 @@ module sdram_checker #(
     int  restart_at = 0;
     bit  checking_refresh = 0;
     bit  expect_precharge_all = 1;
+    int  access_at = -1000;
+    int  terminate_at = -1000;
+    bit  terminated = 0;               // BURST TERMINATE was the last command
 
     task automatic fail(input string message);
         errors++;
@@ -90,10 +100,13 @@ module sdram_checker #(
                         if (open[b]) fail("second bank opened");
                     open[ba] = 1;
                     active_at[ba] = cycle;
+                    burst_length.push_back(-1);
+                    burst_access_time.push_back(-1.0);
                 end
                 3'b101, 3'b100: begin   // READ, WRITE
                     if (!open[ba]) fail("access to a closed bank");
-                    if (cycle - active_at[ba] < T_RCD) fail("tRCD");
+                    if (cycle - active_at[ba] != T_RCD)
+                        fail($sformatf("READ or WRITE %0d clocks after ACTIVE, expected %0d", cycle - active_at[ba], T_RCD));
                     if (a[8:0] != 0) fail("burst not at column 0");
                     if (a[10]) fail("auto precharge used");
                     if (in_read || in_write) fail("access during a burst");
@@ -102,11 +115,20 @@ module sdram_checker #(
                     burst_bank = ba;
                     bursts++;
                     if (!we_n) last_write_data = cycle;
+                    access_at = cycle;
+                    if (burst_length.size() > 0)
+                        burst_access_time[$] = $realtime;
                 end
                 3'b110: begin   // BURST TERMINATE
                     if (!in_read && !in_write) fail("BURST TERMINATE outside a burst");
+                    else if (burst_length.size() > 0) begin
+                        burst_length[$] = cycle - access_at;
+                        if (cycle - access_at > PAGE_WORDS)
+                            fail($sformatf("burst of %0d words runs past the %0d-word page", cycle - access_at, PAGE_WORDS));
+                    end
                     in_read = 0;
                     in_write = 0;
+                    terminate_at = cycle;
                 end
                 3'b010: begin   // PRECHARGE
                     // only the PRECHARGE ALL after a reset may cut a burst
@@ -125,6 +147,8 @@ module sdram_checker #(
                         expect_precharge_all = 0;
                     end else begin
                         if (!open[ba]) fail("PRECHARGE of a closed bank");
+                        if (!terminated || cycle != terminate_at + 1)
+                            fail("PRECHARGE not in the clock after BURST TERMINATE");
                         if (cycle - active_at[ba] < T_RAS) fail("tRAS");
                         if (cycle - last_write_data < T_WR) fail("tWR");
                         open[ba] = 0;
@@ -158,6 +182,7 @@ module sdram_checker #(
                 default: ;
             endcase
             last_command = cycle;
+            terminated = {ras_n, cas_n, we_n} == 3'b110;
         end
 
         // words written after the WRITE command

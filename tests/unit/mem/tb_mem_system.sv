@@ -1,17 +1,19 @@
-// Memory system at 1080p rates on short frames, with a memory reset in mid-burst and a loss in mid-row.
+// Memory system on short frames: 1080p traffic, resets and losses in mid-burst, and size changes in mid-burst.
 `timescale 1ns / 1ps
 
 module tb_mem_system #(
     parameter int READ_LATENCY = 5
 );
 
-    localparam int WIDTH      = 1920;
-    localparam int HEIGHT     = 16;
-    localparam int V_TOTAL    = HEIGHT + 24;
-    localparam int LUMA_WORDS = WIDTH / 4;
-    localparam int MASK_WORDS = WIDTH / 8;
-    localparam int LINE_TIME  = 1333;            // core clocks per input line
-    localparam int FRAMES     = 6;
+    localparam int BLANK_LINES = 24;
+    localparam int LINE_TIME   = 1333;           // core clocks per input line
+    localparam int FRAMES      = 6;
+
+    // FRAME SIZE
+    // WIDTH and HEIGHT as the registers drive them into the memory system,
+    // and the display's copy of its own registers.
+    int frame_width = 1920, frame_height = 16;
+    int display_width_setting = 1920, display_height_setting = 16;
 
     // CLOCKS
     // The display runs 0.5% fast, so its reads walk across every phase of
@@ -19,20 +21,21 @@ module tb_mem_system #(
     logic core_clk = 0, mem_clk = 0, mem_clk_shifted = 0, disp_clk = 0;
     always #5.5556 core_clk = ~core_clk;
     always #3.75   mem_clk = ~mem_clk;
-    always @(mem_clk) mem_clk_shifted <= #2.8125 mem_clk;   // CLKOS at 135 degrees
+    always @(mem_clk) mem_clk_shifted <= #2.578125 mem_clk; // CLKOS at 123.75 degrees
     always #6.70   disp_clk = ~disp_clk;
 
     logic core_reset = 1, mem_reset = 1, disp_reset = 1;
     logic loss_hold = 0;
 
     // DUT
-    logic        luma_wr_valid = 0, luma_wr_ready, luma_wr_last = 0;
+    logic        luma_wr_valid = 0, luma_wr_ready, luma_wr_last = 0, luma_wr_first = 0;
+    logic [10:0] luma_wr_level;
     logic [31:0] luma_wr_data = 0;
     logic        prev_req_valid = 0, prev_req_ready;
     logic [10:0] prev_req_row = 0;
     logic        prev_rd_valid, prev_rd_ready = 0, prev_rd_last;
     logic [31:0] prev_rd_data;
-    logic        mask_wr_valid = 0, mask_wr_ready, mask_wr_last = 0;
+    logic        mask_wr_valid = 0, mask_wr_ready, mask_wr_last = 0, mask_wr_first = 0;
     logic [31:0] mask_wr_data = 0;
     logic        warp_req_valid = 0, warp_req_ready;
     logic [10:0] warp_req_row = 0;
@@ -45,7 +48,7 @@ module tb_mem_system #(
     logic [3:0]  answer_code;
     logic [7:0]  answer_frame;
     logic        mem_ready;
-    logic        skip_pulse, writer_drop_pulse;
+    logic        skip_pulse, writer_drop_pulse, mask_complete_pulse;
     logic        disp_claim = 0, disp_claim_done, disp_claim_ok, disp_claim_valid;
     logic [7:0]  disp_claim_frame;
     logic        disp_rd_valid, disp_rd_ready = 0;
@@ -64,16 +67,17 @@ module tb_mem_system #(
 
     mem_system dut (
         .core_clk, .core_reset, .loss_hold,
-        .luma_wr_valid, .luma_wr_ready, .luma_wr_data, .luma_wr_last,
+        .luma_wr_valid, .luma_wr_ready, .luma_wr_data, .luma_wr_last, .luma_wr_first, .luma_wr_level,
         .prev_req_valid, .prev_req_ready, .prev_req_row,
         .prev_rd_valid, .prev_rd_ready, .prev_rd_data, .prev_rd_last,
-        .mask_wr_valid, .mask_wr_ready, .mask_wr_data, .mask_wr_last,
+        .mask_wr_valid, .mask_wr_ready, .mask_wr_data, .mask_wr_last, .mask_wr_first,
         .warp_req_valid, .warp_req_ready, .warp_req_row,
         .warp_rd_valid, .warp_rd_ready, .warp_rd_data, .warp_rd_last,
         .event_valid, .event_ready, .event_code, .event_frame, .event_flag,
         .answer_valid, .answer_code, .answer_ok, .answer_frame,
-        .mem_ready, .mem_read_latency(3'(READ_LATENCY)), .width(11'(WIDTH)), .height(11'(HEIGHT)),
-        .skip_pulse, .writer_drop_pulse,
+        .mem_ready, .mem_read_latency(3'(READ_LATENCY)), .width(11'(frame_width)),
+        .height(11'(frame_height)),
+        .skip_pulse, .writer_drop_pulse, .mask_complete_pulse,
         .mem_clk, .mem_clk_shifted, .mem_reset,
         .disp_clk, .disp_reset,
         .disp_claim, .disp_claim_done, .disp_claim_ok, .disp_claim_valid, .disp_claim_frame,
@@ -143,10 +147,11 @@ module tb_mem_system #(
     int display_frames = 0;
     int min_display_level = 1 << 20;
     bit abort = 0;
+    bit summing_up = 0;         // every failure of the final checks is printed
 
     task automatic fail(input string message);
         errors++;
-        if (errors <= 20)
+        if (errors <= 20 || summing_up)
             $display("FAIL %0t: %s", $time, message);
     endtask
 
@@ -196,21 +201,24 @@ module tb_mem_system #(
     // Luma words come every second core clock and mask words every fourth,
     // each row inside one input line time.
     task automatic write_rows(input bit luma, input int frame, input int first_line);
-        int words = luma ? LUMA_WORDS : MASK_WORDS;
+        int words = luma ? frame_width / 4 : frame_width / 8;
+        int rows = frame_height;
         int step = luma ? 2 : 4;
         repeat (first_line * LINE_TIME) @(negedge core_clk);
-        for (int row = 0; row < HEIGHT && !abort; row++) begin
+        for (int row = 0; row < rows && !abort; row++) begin
             int spent = 0;
             for (int i = 0; i < words && !abort; i++) begin
                 if (luma) begin
                     luma_wr_valid = 1;
                     luma_wr_data  = luma_word(frame, row, i);
                     luma_wr_last  = (i == words - 1);
+                    luma_wr_first = (row == 0 && i == 0);
                     while (!luma_wr_ready && !abort) begin @(negedge core_clk); spent++; end
                 end else begin
                     mask_wr_valid = 1;
                     mask_wr_data  = mask_word(frame, row, i);
                     mask_wr_last  = (i == words - 1);
+                    mask_wr_first = (row == 0 && i == 0);
                     while (!mask_wr_ready && !abort) begin @(negedge core_clk); spent++; end
                 end
                 @(negedge core_clk);
@@ -227,9 +235,10 @@ module tb_mem_system #(
     endtask
 
     task automatic read_rows(input bit luma, input int frame, input int first_line);
-        int words = luma ? LUMA_WORDS : MASK_WORDS;
+        int words = luma ? frame_width / 4 : frame_width / 8;
+        int rows = frame_height;
         repeat (first_line * LINE_TIME) @(negedge core_clk);
-        for (int row = 0; row < HEIGHT && !abort; row++) begin
+        for (int row = 0; row < rows && !abort; row++) begin
             int spent = 0;
             int got = 0;
             if (luma) begin
@@ -308,18 +317,29 @@ module tb_mem_system #(
     endtask
 
     // DISPLAY
-    // 1100 clocks a line, 960 of them active, one mask word every four.
+    // 1100 clocks a line, one mask word every four active clocks. Each frame
+    // takes its size from the display registers at its frame start, and it
+    // reads nothing unless that size matches WIDTH and HEIGHT.
     int  disp_line = 0, disp_clock = 0;
+    int  display_width = 1920, display_height = 16;
+    bit  display_match = 1;
     bit  shown = 0;
     int  shown_frame = 0;
     int  claim_wait = -1;
+    int  display_claims = 0;
     bit  memory_lost = 0;       // a memory reset is a loss for the display too
+    int  cut_claim = -1;        // the one display frame that may end in an underflow
+    int  cut_line = -1;
+    int  cut_frame_words = 0;   // words checked in that frame
+    int  display_checked_at [int];
+    int  display_mismatches = 0;
 
     always @(negedge disp_clk) begin
+        int next_line;
         disp_claim <= 0;
         disp_rd_ready <= 0;
         if (disp_reset) begin
-            disp_line <= HEIGHT;
+            disp_line <= display_height;
             disp_clock <= 0;
             shown <= 0;
             claim_wait <= -1;
@@ -330,19 +350,27 @@ module tb_mem_system #(
             end
             if (disp_clock == 1099) begin
                 disp_clock <= 0;
-                disp_line <= (disp_line == V_TOTAL - 1) ? 0 : disp_line + 1;
+                next_line = (disp_line == display_height + BLANK_LINES - 1) ? 0 : disp_line + 1;
+                if (next_line == display_height) begin
+                    display_width <= display_width_setting;
+                    display_height <= display_height_setting;
+                    display_match <= display_width_setting == frame_width && display_height_setting == frame_height;
+                    disp_line <= display_height_setting;
+                end else
+                    disp_line <= next_line;
             end else
                 disp_clock <= disp_clock + 1;
 
-            if (disp_line == HEIGHT && disp_clock == 0) begin
+            if (disp_line == display_height && disp_clock == 0) begin
                 disp_claim <= 1;
                 claim_wait <= 0;
                 shown <= 0;
+                display_claims++;
             end else if (claim_wait >= 0) begin
                 claim_wait <= claim_wait + 1;
                 if (disp_claim_done) begin
                     claim_wait <= -1;
-                    shown <= disp_claim_ok && disp_claim_valid;
+                    shown <= disp_claim_ok && disp_claim_valid && display_match;
                     shown_frame <= disp_claim_frame;
                     if (disp_claim_ok) display_frames++;
                 end else if (claim_wait > 64) begin
@@ -351,18 +379,32 @@ module tb_mem_system #(
                 end
             end
 
-            if (shown && disp_line < HEIGHT && disp_clock < 960 && disp_clock % 4 == 0) begin
+            if (shown && disp_line < display_height && disp_clock < display_width / 2 && disp_clock % 4 == 0) begin
                 if (disp_clock == 0 && int'(dut.display_fifo.rd_level) < min_display_level)
                     min_display_level = int'(dut.display_fifo.rd_level);
                 disp_rd_ready <= 1;
-                if (!disp_rd_valid) begin
+                if (!disp_rd_valid && display_claims == cut_claim) begin
+                    // the rest of the frame goes out all-clear
+                    shown <= 0;
+                    cut_line = disp_line;
+                end else if (!disp_rd_valid) begin
                     underflows++;
                     fail($sformatf("display underflow, line %0d clock %0d", disp_line, disp_clock));
                 end else if (disp_rd_data !== mask_word(shown_frame, disp_line, disp_clock / 4)) begin
-                    fail($sformatf("display frame %0d line %0d word %0d read %h", shown_frame,
-                                   disp_line, disp_clock / 4, disp_rd_data));
-                end else
+                    display_mismatches++;
+                    if (display_mismatches <= 4)
+                        fail($sformatf("display frame %0d line %0d word %0d read %h", shown_frame,
+                                       disp_line, disp_clock / 4, disp_rd_data));
+                    else
+                        errors++;
+                end else begin
                     display_checked++;
+                    if (display_claims == cut_claim)
+                        cut_frame_words++;
+                    if (!display_checked_at.exists(display_width))
+                        display_checked_at[display_width] = 0;
+                    display_checked_at[display_width]++;
+                end
             end
         end
     end
@@ -395,6 +437,7 @@ module tb_mem_system #(
                 for (int i = 0; i < 150; i++) begin
                     luma_wr_valid = 1;
                     luma_wr_data  = luma_word(frame, 0, i);
+                    luma_wr_first = (i == 0);
                     while (!luma_wr_ready) @(negedge core_clk);
                     @(negedge core_clk);
                 end
@@ -404,6 +447,7 @@ module tb_mem_system #(
                 for (int i = 0; i < 60; i++) begin
                     mask_wr_valid = 1;
                     mask_wr_data  = mask_word(frame, 0, i);
+                    mask_wr_first = (i == 0);
                     while (!mask_wr_ready) @(negedge core_clk);
                     @(negedge core_clk);
                 end
@@ -474,21 +518,15 @@ module tb_mem_system #(
         end
     end
 
-    // SEQUENCE
-    initial begin
+    // TRAFFIC AND RESET
+    task automatic traffic_and_reset();
         bit ok;
         int luma_samples_before, mask_samples_before;
-        #100;
-        @(posedge mem_clk) mem_reset <= 0;
-        @(posedge core_clk) core_reset <= 0;
-        @(posedge disp_clk) disp_reset <= 0;
-
-        wait (mem_ready);
-        $display("memories ready at %0t", $time);
+        int luma_words = frame_width / 4, mask_words = frame_width / 8;
 
         for (int frame = 1; frame <= FRAMES; frame++) begin
             run_frame(frame, frame > 1);
-            repeat ((V_TOTAL - HEIGHT) * LINE_TIME / 2) @(posedge core_clk);
+            repeat (BLANK_LINES * LINE_TIME / 2) @(posedge core_clk);
         end
 
         // MEMORY RESET IN MID-BURST
@@ -531,15 +569,15 @@ module tb_mem_system #(
         send_event(9, 0, 0);                     // LOSS, as the core would
         for (int frame = FRAMES + 2; frame <= FRAMES + 4; frame++) begin
             run_frame(frame, frame > FRAMES + 2);
-            repeat ((V_TOTAL - HEIGHT) * LINE_TIME / 2) @(posedge core_clk);
+            repeat (BLANK_LINES * LINE_TIME / 2) @(posedge core_clk);
         end
         cut_frame(FRAMES + 5);
         for (int frame = FRAMES + 6; frame <= FRAMES + 7; frame++) begin
             run_frame(frame, frame > FRAMES + 6);
-            repeat ((V_TOTAL - HEIGHT) * LINE_TIME / 2) @(posedge core_clk);
+            repeat (BLANK_LINES * LINE_TIME / 2) @(posedge core_clk);
         end
         force_writer_drop(FRAMES + 8);
-        repeat (2 * V_TOTAL * LINE_TIME) @(posedge core_clk);
+        repeat (2 * (frame_height + BLANK_LINES) * LINE_TIME) @(posedge core_clk);
 
         if (skips_core != skips_mem || drops_core != drops_mem)
             fail($sformatf("core saw %0d skips and %0d writer drops, the managers made %0d and %0d",
@@ -553,11 +591,13 @@ module tb_mem_system #(
                            luma_reset_samples - luma_samples_before, mask_reset_samples - mask_samples_before));
         errors += luma_rules.errors + mask_rules.errors;
         errors += luma_chip.final_check() + mask_chip.final_check();
+        check_burst_lengths("luma", luma_rules.burst_length, luma_words, luma_words);
+        check_burst_lengths("mask", mask_rules.burst_length, mask_words, mask_words);
         if (luma_rules.initializations != 2 || mask_rules.initializations != 2)
             fail("each memory must be initialized twice");
-        if (luma_checked < 5 * HEIGHT * LUMA_WORDS || mask_checked < 5 * HEIGHT * MASK_WORDS)
+        if (luma_checked < 5 * frame_height * luma_words || mask_checked < 5 * frame_height * mask_words)
             fail($sformatf("too few words checked: %0d luma, %0d mask", luma_checked, mask_checked));
-        if (display_checked < 4 * HEIGHT * MASK_WORDS)
+        if (display_checked < 4 * frame_height * mask_words)
             fail($sformatf("too few display words checked: %0d", display_checked));
 
         $display("luma words %0d, mask words %0d, display words %0d in %0d frames, underflows %0d",
@@ -567,6 +607,267 @@ module tb_mem_system #(
                  mask_rules.longest_refresh_gap, min_display_level);
         $display("skips %0d, writer drops %0d, both seen in the core", skips_mem, drops_mem);
         $display("pins checked in reset at %0d and %0d falling edges", luma_reset_samples, mask_reset_samples);
+    endtask
+
+    // SIZE CHANGE IN MID-BURST
+    // A RELOCK raises the loss hold, and WIDTH and HEIGHT follow the
+    // registers from the next core clock. Here the change is made just after
+    // the grant of one kind of burst, and that burst must still end with the
+    // length it began with. The LOSS event is held back until the burst has
+    // ended, so that every word it reads reaches its FIFO.
+    string   change_kind = "";
+    bit      grow = 0;
+    bit      changed = 0;
+    int      old_width, old_height, new_width, new_height;
+    int      change_burst = -1;         // entry of the burst in its channel's log
+    bit      change_on_mask = 0;
+    realtime change_time = -1.0;
+    int      change_delay = -1;         // memory clocks from the grant to the change
+    int      display_grants = 0;        // display bursts since the frame was claimed
+
+    function automatic bit burst_granted(input string kind);
+        case (kind)
+            "luma_write": return dut.luma.sequencer.grant[1];
+            "prev_read":  return dut.luma.sequencer.grant[0];
+            "mask_write": return dut.mask.sequencer.grant[1];
+            "warp_read":  return dut.mask.sequencer.grant[2];
+            "display":    return dut.mask.sequencer.grant[0] && shown && display_grants >= 2;
+            default:      return 0;
+        endcase
+    endfunction
+
+    always @(negedge mem_clk)
+        if (!shown)
+            display_grants = 0;
+        else if (dut.mask.sequencer.grant[0])
+            display_grants++;
+
+    // The new size reaches the memory domain 5 to 20 clocks after the core
+    // drives it, depending on the phase of the settings handshake. A shrink
+    // waits a little after the grant, so that the change lands past the new
+    // row length.
+    task automatic change_in_burst();
+        do @(negedge mem_clk); while (!burst_granted(change_kind));
+        change_on_mask = !(change_kind == "luma_write" || change_kind == "prev_read");
+        change_burst = change_on_mask ? mask_rules.burst_length.size() : luma_rules.burst_length.size();
+        cut_claim = display_claims;
+        if (change_delay < 0)
+            change_delay = grow ? 0 : change_on_mask ? 4 : 16;
+        repeat (change_delay) @(negedge mem_clk);
+        @(negedge core_clk);
+        loss_hold = 1;
+        abort = 1;
+        @(negedge core_clk);
+        frame_width = new_width;
+        frame_height = new_height;
+        change_time = $realtime;
+        changed = 1;
+        $display("%s burst granted, size %0d x %0d from %0t", change_kind, new_width, new_height, $time);
+    endtask
+
+    // READ FIFO WORDS
+    // Words sent to each read FIFO are counted per row, up to the word that
+    // carries the row-end flag. The count starts again when the loss hold
+    // ends, because a LOSS may cut a row.
+    int prev_row_words = 0, warp_row_words = 0;
+    int prev_row_most = 0, warp_row_most = 0;
+    int changed_row_words = -1;         // the first row to end after the change, on its FIFO
+
+    always @(negedge mem_clk) begin
+        if (dut.prev_read_fifo.wr_valid) begin
+            prev_row_words++;
+            if (dut.prev_read_fifo.wr_data[32]) begin
+                if (prev_row_words > prev_row_most) prev_row_most = prev_row_words;
+                if (changed && change_kind == "prev_read" && changed_row_words < 0)
+                    changed_row_words = prev_row_words;
+                prev_row_words = 0;
+            end
+        end
+        if (dut.warp_read_fifo.wr_valid) begin
+            warp_row_words++;
+            if (dut.warp_read_fifo.wr_data[32]) begin
+                if (warp_row_words > warp_row_most) warp_row_most = warp_row_words;
+                if (changed && change_kind == "warp_read" && changed_row_words < 0)
+                    changed_row_words = warp_row_words;
+                warp_row_words = 0;
+            end
+        end
+    end
+
+    // Every burst in a channel's log must have one of the two row lengths.
+    task automatic check_burst_lengths(input string channel, input int lengths [$], input int first, input int second);
+        int wrong = 0;
+        foreach (lengths[index])
+            if (lengths[index] >= 0 && lengths[index] != first && lengths[index] != second) begin
+                wrong++;
+                if (wrong <= 4)
+                    fail($sformatf("%s burst %0d of %0d words, rows are %0d or %0d words", channel, index,
+                                   lengths[index], first, second));
+            end
+        if (wrong > 4)
+            fail($sformatf("%0d %s bursts in all with a length that is no row length", wrong, channel));
+    endtask
+
+    task automatic size_change();
+        int frame = 1;
+        int old_words, waited, change_word, burst_words_seen, luma_before, mask_before, wider;
+        realtime access_time;
+
+        // OLD SIZE
+        // A stored frame, then frames with all five streams until the chosen
+        // burst is granted.
+        run_frame(frame, 0);
+        repeat (BLANK_LINES * LINE_TIME / 2) @(posedge core_clk);
+        fork
+            change_in_burst();
+        join_none
+        while (!changed && frame < 4) begin
+            frame++;
+            run_frame(frame, 1);
+            if (!changed)
+                repeat (BLANK_LINES * LINE_TIME / 2) @(posedge core_clk);
+        end
+        if (!changed) begin
+            disable fork;
+            fail($sformatf("no %s burst granted in three frames", change_kind));
+            return;
+        end
+
+        // LOSS HOLD
+        // The core stops its streams and drains both read FIFOs while the
+        // hold lasts. The display registers are written for the new size
+        // once the LOSS has gone.
+        wait (frame_width == new_width);
+        old_words = change_on_mask ? old_width / 8 : old_width / 4;
+        @(negedge core_clk);
+        luma_wr_valid = 0; mask_wr_valid = 0;
+        prev_req_valid = 0; warp_req_valid = 0;
+        event_valid = 0;
+        prev_rd_ready = 1; warp_rd_ready = 1;
+        abort = 0;
+
+        waited = 0;
+        while (waited < 4000 && (change_on_mask ? mask_rules.burst_length.size() <= change_burst
+                                                     || mask_rules.burst_length[change_burst] < 0
+                                                   : luma_rules.burst_length.size() <= change_burst
+                                                     || luma_rules.burst_length[change_burst] < 0)) begin
+            @(negedge mem_clk);
+            waited++;
+        end
+        repeat (64) @(negedge mem_clk);
+        send_event(9, 0, 0);                     // LOSS
+        display_width_setting = new_width;
+        display_height_setting = new_height;
+        while ($realtime - change_time < 4096 * 11.1112) @(negedge core_clk);
+        loss_hold = 0;
+        prev_rd_ready = 0; warp_rd_ready = 0;
+        if (prev_row_words > prev_row_most) prev_row_most = prev_row_words;
+        if (warp_row_words > warp_row_most) warp_row_most = warp_row_words;
+        prev_row_words = 0;
+        warp_row_words = 0;
+
+        // NEW SIZE
+        luma_before = luma_checked;
+        mask_before = mask_checked;
+        frame++;
+        run_frame(frame, 0);
+        repeat (BLANK_LINES * LINE_TIME / 2) @(posedge core_clk);
+        frame++;
+        run_frame(frame, 1);
+        waited = 0;
+        while ((!display_checked_at.exists(new_width)
+                || display_checked_at[new_width] < new_height * new_width / 8)
+               && waited < 3 * (new_height + BLANK_LINES) * LINE_TIME) begin
+            @(negedge core_clk);
+            waited++;
+        end
+
+        // RESULTS
+        summing_up = 1;
+        errors += luma_rules.errors + mask_rules.errors;
+        errors += luma_chip.final_check() + mask_chip.final_check();
+
+        burst_words_seen = change_on_mask ? mask_rules.burst_length[change_burst]
+                                          : luma_rules.burst_length[change_burst];
+        access_time = change_on_mask ? mask_rules.burst_access_time[change_burst]
+                                     : luma_rules.burst_access_time[change_burst];
+        change_word = int'((change_time - access_time) / 7.5);
+        $display("%s burst began with %0d words and ended after %0d, the size changed at word %0d",
+                 change_kind, old_words, burst_words_seen, change_word);
+        if (burst_words_seen < 0)
+            fail($sformatf("the %s burst granted at the change never ended", change_kind));
+        else if (burst_words_seen != old_words)
+            fail($sformatf("%s burst began with %0d words and ended after %0d", change_kind, old_words,
+                           burst_words_seen));
+        // The change must come at least 12 clocks before the last word of
+        // the burst, so that it can cross while the burst runs.
+        if (access_time < 0 || change_word > old_words - 12)
+            fail($sformatf("the size changed at word %0d of a %0d-word %s burst, too late to decide", change_word,
+                           old_words, change_kind));
+
+        check_burst_lengths("luma", luma_rules.burst_length, old_width / 4, new_width / 4);
+        check_burst_lengths("mask", mask_rules.burst_length, old_width / 8, new_width / 8);
+
+        wider = old_width > new_width ? old_width : new_width;
+        $display("longest rows sent to the read FIFOs: %0d previous, %0d warp words", prev_row_most, warp_row_most);
+        if (prev_row_most > wider / 4 || warp_row_most > wider / 8)
+            fail($sformatf("a read FIFO got a row of %0d previous or %0d warp words, rows are at most %0d and %0d",
+                           prev_row_most, warp_row_most, wider / 4, wider / 8));
+        if ((change_kind == "prev_read" || change_kind == "warp_read") && changed_row_words != old_words)
+            fail($sformatf("the %s row in flight at the change sent %0d words to its FIFO, the row has %0d",
+                           change_kind, changed_row_words, old_words));
+
+        if (cut_line >= 0)
+            $display("display frame in progress at the change: %0d words checked, all-clear from line %0d", cut_frame_words,
+                     cut_line);
+        else
+            $display("display frame in progress at the change: %0d words checked", cut_frame_words);
+        if (change_kind == "display" && cut_frame_words == 0)
+            fail("no word of the display frame in progress was checked");
+        if (display_mismatches > 0)
+            fail($sformatf("%0d display words differ from the claimed mask", display_mismatches));
+
+        if (luma_checked - luma_before < new_height * new_width / 4 || mask_checked - mask_before < new_height * new_width / 8)
+            fail($sformatf("new size: %0d luma and %0d warp words read back, a frame has %0d and %0d",
+                           luma_checked - luma_before, mask_checked - mask_before, new_height * new_width / 4,
+                           new_height * new_width / 8));
+        if (!display_checked_at.exists(new_width) || display_checked_at[new_width] < new_height * new_width / 8)
+            fail($sformatf("new size: %0d display words checked, a frame has %0d",
+                           display_checked_at.exists(new_width) ? display_checked_at[new_width] : 0,
+                           new_height * new_width / 8));
+        $display("refreshes %0d and %0d, longest gap %0d and %0d clocks", luma_rules.refreshes, mask_rules.refreshes,
+                 luma_rules.longest_refresh_gap, mask_rules.longest_refresh_gap);
+    endtask
+
+    // SEQUENCE
+    initial begin
+        if ($value$plusargs("change=%s", change_kind)) begin
+            grow = $test$plusargs("grow");
+            void'($value$plusargs("change_delay=%d", change_delay));
+            old_width = grow ? 64 : 256;
+            old_height = grow ? 40 : 16;
+            new_width = grow ? 256 : 64;
+            new_height = grow ? 16 : 40;
+            frame_width = old_width;
+            frame_height = old_height;
+            display_width_setting = frame_width;
+            display_height_setting = frame_height;
+            display_width = frame_width;
+            display_height = frame_height;
+        end
+        #100;
+        @(posedge mem_clk) mem_reset <= 0;
+        @(posedge core_clk) core_reset <= 0;
+        @(posedge disp_clk) disp_reset <= 0;
+
+        wait (mem_ready);
+        $display("memories ready at %0t", $time);
+
+        if (change_kind == "")
+            traffic_and_reset();
+        else
+            size_change();
+
         if (errors == 0)
             $display("PASS tb_mem_system");
         else
