@@ -153,7 +153,8 @@ becomes ``FREE`` (the retention sweep).
    * - writer ``BEGIN f``
      - writer already holds a ``WRITING`` buffer
      - that buffer becomes ``FREE`` first (its frame is dropped), then as
-       above. The core never sends this
+       above. This follows an ``END`` that the memory system held back
+       because the frame was not stored whole
      - as above
    * - writer ``END v``
      - writer holds a buffer
@@ -270,6 +271,12 @@ The manager is correct only with these rules, which the model assumes:
   SDRAM, and ``CLOSE`` only after the agent's last row read has completed.
   The row data travel on their own crossing FIFOs, so an ``END`` on the event
   crossing could otherwise overtake the last row.
+* ``END`` reaches the manager only if every row of the frame went into the
+  writer's buffer whole since its ``BEGIN``. The memory system checks this
+  when the writer has been quiet for eight clocks, and otherwise consumes the
+  ``END`` with no command, so a frame whose last burst a loss cut, or which
+  lost a row, never becomes ``COMPLETE``. The buffer stays ``WRITING``, takes
+  no further row, and is freed by the next ``BEGIN`` or ``LOSS``.
 * The reader's ``CLOSE`` of frame ``n-1`` goes before the writer's ``BEGIN``
   of frame ``n+1``. The model's no-drop result depends on it.
 * ``LOSS`` is sent by the sequencer that owns the writer and the reader, in
@@ -298,7 +305,11 @@ The model is the mask channel. With ``HAVE_DISPLAY`` false it is the luma
 channel. It has these processes:
 
 * the writer, which sends ``BEGIN``, then a rows message standing for the last
-  row burst, then ``END`` with either flag (damage gives 0);
+  row burst, then ``END`` with either flag (damage gives 0). The manager
+  takes each ``END`` either as whole or as not whole. Not whole leaves the
+  buffer ``WRITING`` with its content undefined, and the next ``BEGIN``
+  frees it. At most ``CUT_LIMIT`` (1) such ``END`` come in a row before a
+  whole one or a loss;
 * the reader, which sends ``OPEN`` of frame ``n-1``, waits for its answer and
   sends ``CLOSE``;
 * the input frame sequence, which starts frame ``n+1`` once the reader is done
@@ -332,7 +343,8 @@ Properties
   Rows are written only into a ``WRITING`` buffer that no reader holds.
 * Data: a complete buffer holds the rows of its own frame. A reader that gets
   an answer gets frame ``n-1``, valid, from a buffer whose rows are that
-  frame's, and no complete buffer with the same number is newer.
+  frame's and whose frame number has not come round since its ``BEGIN``, and
+  no complete buffer with the same number is newer.
 * Order: the display never claims, as refined, a buffer older than one it
   has already shown as refined, never gets a valid flag on a buffer from
   before the last loss, and the valid flag it gets is the one its buffer's
@@ -340,7 +352,8 @@ Properties
 * No drop: a ``BEGIN`` that finds no free buffer is an error, at every
   display rate, including a display that never claims again.
 * No leak: every complete buffer is held or newest.
-* Unexpected messages: ``BEGIN`` while the writer holds a buffer, ``OPEN``
+* Unexpected messages: ``BEGIN`` while the writer holds a buffer that no
+  ``END`` found not whole, ``OPEN``
   while the reader holds one, an answer to an agent that is not waiting for
   one, and a ``LOSS`` answer the core does not expect are all errors.
 * Liveness: from every state, input frames can start again and the display's
@@ -353,6 +366,13 @@ What it leaves out
   arbiter are not modelled.
 * Frame numbers are 3 apart at most. Wraparound of the 8-bit number is shown
   by the counterexample below and tested in the RTL.
+* At most one ``END`` in a row is not whole. In the design a frame is not
+  stored whole only when a loss cuts it, and the loss ends the run, or when
+  one of its luma rows found no room, which damages the frame, and a second
+  damaged frame in a row is a loss. With frame numbers modulo 3, two such
+  ``END`` in a row would let the reader open the newest buffer three frames
+  later under the same number (run ``cut_run_wraps``). The 8-bit number of
+  the RTL would need 255 in a row.
 * Commands that the core never sends (``BEGIN`` while writing, ``OPEN``
   while holding) are errors in the model, so their RTL outcomes in the table
   above are not model-checked.
@@ -379,18 +399,18 @@ Run
    * - mask_channel
      - the design
      - no error
-     - 4,507,664
-     - 58 s
+     - 10,842,645
+     - 227 s
    * - luma_channel
      - no display
      - no error
-     - 22,831
-     - 1 s
+     - 47,327
+     - 0 s
    * - open_any_match
      - ``OPEN`` takes any complete valid buffer with the frame
-     - reader opened an older frame of the same number
-     - 1,182,756
-     - 8 s
+     - reader opened a frame whose number has wrapped
+     - 924,320
+     - 10 s
    * - no_free_on_end
      - ``END`` does not free the previous newest buffer
      - no complete buffer is leaked, failed
@@ -399,8 +419,8 @@ Run
    * - fence_never_cleared
      - the count of ``LOSS`` answers owed survives a memory reset
      - input frames keep starting, violated
-     - 4,514,518
-     - 52 s
+     - 10,850,215
+     - 249 s
    * - fence_cleared_late
      - the count is cleared when the core sees the memory reset
      - ``LOSS`` answer without a fence
@@ -409,10 +429,21 @@ Run
    * - display_waits
      - the display keeps waiting for a claim answer lost in a reset
      - display claims are answered, violated
-     - 4,542,630
-     - 58 s
+     - 10,914,723
+     - 181 s
+   * - cut_end_completes
+     - an ``END`` completes the buffer even when the frame was not stored
+       whole
+     - complete buffers hold their frame, failed
+     - 371
+     - 0 s
+   * - cut_run_wraps
+     - two ``END`` in a row may find the frame not whole
+     - reader opened a frame whose number has wrapped
+     - 766,653
+     - 6 s
 
-The seven runs take about 3.5 minutes on two threads. A run that stops at a
+The nine runs took about 12 minutes on two threads each, on a machine busy with other runs; mask_channel is within 75 s of the 300 s limit there. A run that stops at a
 safety error explores a different number of states each time, because two
 threads search in parallel.
 

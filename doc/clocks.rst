@@ -91,9 +91,10 @@ The CLKOS phase of the memory PLL is the parameter ``MEM_CLOCK_PHASE`` of
 ``clock_gen`` in degrees of the memory clock. CLKOS lags CLKOP by that
 amount. A CPHASE of ``DIV - 1`` is zero phase, each further CPHASE step is one
 VCO period (1.875 ns, 90 degrees at DIV 4), and FPHASE adds eighths of it
-(0.234 ns, 11.25 degrees). The parameter is rounded to the nearest eighth. It
-is 90 degrees (CLKOS_CPHASE 4, FPHASE 0) until the read and write budgets in
-SDRAM channels fix the value.
+(0.234 ns, 11.25 degrees). The parameter is rounded to the nearest eighth.
+The image uses 124, which gives 123.75 degrees (CLKOS_CPHASE 4, FPHASE 3),
+the value that the read and write budgets of SDRAM channels (I/O timing)
+choose.
 
 ``tests/unit/clock_reset/pll_limits.py`` reads the three EHXPLLL instances
 from the RTL, recomputes every frequency above and checks it against the
@@ -143,7 +144,17 @@ from the core clock. The core reset is a cause of the receive reset because
 the specification treats a core reset as a loss, and ``link_monitor`` cannot
 request one while it is itself in reset. ``link_monitor`` should leave its own
 reset with the loss hold running, so that the receive domain stays in reset
-for the full hold. What a reset of each domain alone does is given in the
+for the full hold. ``rx_reset_request`` is a register of ``link_monitor``,
+set on every entry to the hold and cleared on the step to the search.
+
+Every asynchronous reset, set, clear or clock-divider reset is driven by a
+register, or by an OR of separate registers, PLL lock outputs and ports, and
+never by a decode of several bits of one register. Such a decode can pulse
+while two of its bits change in one clock, and that pulse would reset a
+domain whose request never asserted. ``flow/check_async_controls.py`` checks
+the rule on the synthesized netlist (Build flow).
+
+What a reset of each domain alone does is given in the
 specification (Resets). In short:
 
 * core: every FIFO that touches core is reset as a unit, the receive domain is
@@ -190,7 +201,7 @@ Verification
 settings with a 3.0 MHz phase detector, which must be refused) and
 ``tb_clock_reset`` under Verilator and Icarus with the PLL model. The
 testbench checks the release of every reset on the second edge, the three
-clock frequencies, the CLKOS lag at 90 and 180 degrees, asynchronous
+clock frequencies, the CLKOS lag at the image's 123.75 degrees and at 180 degrees, asynchronous
 assertion by ``rst_n``, that each cause resets only its own domains, the lock
 flags, and recovery after the oscillator stops. Five planted input faults
 (oscillator at 75 MHz, a request held through release, a lag measured on the

@@ -211,7 +211,8 @@ taken during the hold.
      - ``BAD_LINES``
      - RO, counter
      - 0
-     - lines with a wrong or missing CRC
+     - lines, active or blanking, with a wrong or missing CRC or with other
+       than ``WIDTH / 2`` data entries
    * - 0x31
      - ``LOSSES``
      - RO, counter
@@ -226,12 +227,16 @@ taken during the hold.
      - ``MASKS_WRITTEN``
      - RO, counter
      - 0
-     - masks completed in memory, valid or not
+     - masks that the mask buffer manager made complete, valid or not. A
+       mask whose rows were not all stored whole is not counted
    * - 0x34
      - ``DAMAGED_FRAMES``
      - RO, counter
      - 0
-     - frames with at least one bad line
+     - frames that reached their last active line damaged: a bad line in the
+       frame or in the vertical blanking before it, an ``ACT_FS`` before the
+       frame before it had ended, or a luma row that found no room in the
+       write FIFO. A frame cut by a loss is not counted
    * - 0x35
      - ``DISP_REPEATS``
      - RO, counter
@@ -261,7 +266,8 @@ taken during the hold.
        being complete in memory, for the last mask. It is counted in ticks
        of a free-running ``LINE_TIME`` counter from the line end of the
        frame's last active line to its ``MASK_END``, so it is the exact time
-       rounded up or down
+       rounded up or down. It is taken when the memory makes that mask
+       complete, so a mask not stored whole leaves it unchanged
    * - 0x3D
      - ``MASK_LATENCY_MAX``
      - RO
@@ -356,17 +362,20 @@ Memory system, core side
      - Rule
    * - luma write
      - ``luma_wr_valid``, ``luma_wr_ready``, ``luma_wr_data[31:0]``,
-       ``luma_wr_last``
+       ``luma_wr_last``, ``luma_wr_first``, ``luma_wr_level[10:0]``
      - rows 0 to HEIGHT-1 of the frame begun by the last ``LUMA_BEGIN``,
-       ``last`` on the final word of each row
+       each exactly ``WIDTH / 4`` words, ``last`` on the final word of each
+       row and ``first`` on the first word of row 0. ``level`` is the write
+       FIFO's fill in words, so that the core enters only rows that fit
    * - previous luma
      - ``prev_req_valid``, ``prev_req_ready``, ``prev_req_row[10:0]``,
        ``prev_rd_valid``, ``prev_rd_ready``, ``prev_rd_data[31:0]``,
        ``prev_rd_last``
      - one whole row per request from the buffer opened by ``PREV_OPEN``
    * - mask write
-     - ``mask_wr_*`` as luma write
-     - rows of the mask begun by ``MASK_BEGIN``
+     - ``mask_wr_*`` as luma write, without ``level``
+     - rows of the mask begun by ``MASK_BEGIN``, each exactly ``WIDTH / 8``
+       words
    * - warp read
      - ``warp_req_*``, ``warp_rd_*`` as previous luma
      - rows from the buffer opened by ``WARP_OPEN``
@@ -386,8 +395,8 @@ Memory system, core side
    * - loss hold
      - ``loss_hold``
      - high through the receive reset hold of ``link_monitor``. Both write
-       FIFOs are reset as a unit while it is high, so a row that a loss cut
-       short is never stored
+       FIFOs are reset as a unit while it is high and while ``mem_ready`` is
+       low, so a row that a loss cut short is never stored
    * - skips
      - ``skip_pulse``
      - one clock per completed mask freed without a display claim
@@ -396,6 +405,10 @@ Memory system, core side
      - ``writer_drop_pulse``
      - one clock per ``LUMA_BEGIN`` or ``MASK_BEGIN`` refused for want of a
        free buffer (``WRITER_DROPS``)
+   * - completed masks
+     - ``mask_complete_pulse``
+     - one clock per mask buffer made complete (``MASKS_WRITTEN``, and the
+       end point of ``MASK_LATENCY``)
 
 .. list-table:: Buffer events
    :header-rows: 1

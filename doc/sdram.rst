@@ -160,9 +160,8 @@ and burst write.
 
 After every release of the memory-domain reset the command sequence is:
 
-1. NOP for 8 clocks. After the first reset following FPGA configuration,
-   NOP for 26,700 more clocks (the power-up wait). After any later reset the
-   memory clock has kept running, so the wait is left out.
+1. NOP for 8 clocks, then 26,700 more after the first reset following FPGA
+   configuration (the power-up wait), and one more after any later reset.
 2. PRECHARGE ALL (A10 high), then NOP for 2 clocks. This is the first
    command, and it also ends a burst that a reset cut short.
 3. Eight times AUTO REFRESH, each followed by 14 NOPs.
@@ -221,20 +220,52 @@ the new one at row 0.
 
 The word count is compared one clock ahead. The sequencer registers the
 window in which it takes write words and the end of the burst, and compares
-the count with ``burst_words - 1`` held in a register, so the clock that takes
-a write word contains no count compare.
+the count with the granted client's length minus one, held in a register, so
+the clock that takes a write word contains no count compare. Every client
+gives its own length with its request (``request_words``), and the sequencer
+latches it at the grant, so a burst ends with the length it began with even
+when ``WIDTH`` changes during it.
 
 A writer keeps a four-word stage between its FIFO and the sequencer. The
 stage pops the FIFO from a registered accept, and the sequencer takes from
 the stage's registered count, so no handshake runs from the FIFO through the
 sequencer and back in one clock. A writer counts the words of its FIFO and its
 stage together, both sampled in the same clock, so a word that moves between
-them is counted once. A flush of the FIFO (a reset of the core domain, or the
-loss hold of ``link_monitor``) also empties the stage, because the words held
-there belong to the flushed stream. During a flush the FIFO reports no words
+them is counted once. A flush of the FIFO (a reset of the core domain, the
+loss hold of ``link_monitor``, or a time in which the memories are not ready)
+also empties the stage, because the words held there belong to the flushed
+stream. During a flush the FIFO reports no words
 and the stage holds at most four, fewer than the shortest row (8 words at a
 width of 64), so no burst starts on the flushed stream. A flush inside a
-burst leaves the rest of that burst with DQM high.
+burst leaves the rest of that burst with DQM high, and the stage takes no
+word of the new stream until the cut burst has ended.
+
+Row lengths and frame starts. Each client takes its row length when it takes
+a buffer, and keeps it for every row of that buffer:
+
+* A writer latches the row length and ``HEIGHT`` at its restart (``BEGIN``).
+* A reader latches the row length in the first clock in which it holds a
+  buffer. With no buffer it follows ``WIDTH`` between rows, so the zero rows
+  it sends have the current length.
+* The mask channel records each buffer's row length and row count at its
+  writer's restart, and the display fetch of a claimed buffer uses the size
+  recorded for it, so a display frame in progress is fetched to its end with
+  the size its mask was written with.
+
+The write streams carry a frame-start flag on the first word of row 0 of
+every frame (bit 32 of the write FIFO word), and the core enters rows into
+them only whole. A writer stores a flagged row only as row 0 of the buffer
+that its latest restart gave it, and only once per restart. Unflagged rows
+ahead of that flagged row belong to an earlier frame and are drained. A
+flagged row met after the writer has taken its own waits in the FIFO for the
+next restart, and the writer counts as idle while it waits. Unflagged rows
+beyond ``HEIGHT``, and the rows of a frame whose ``BEGIN`` found no buffer, are
+drained. A row counts as stored only when its burst took every word and no
+flush came during it. An ``END`` makes the buffer complete only when its
+writer is quiet and has stored all ``HEIGHT`` rows since its restart.
+Otherwise the ``END`` is consumed with no manager command, and the buffer
+stays with the writer until the next ``BEGIN`` or a ``LOSS`` frees it, so a
+frame that was not stored whole is never complete.
 
 Every burst takes ``n + 7`` memory clocks from its ACTIVE to the next ACTIVE:
 tRCD (3), the ``n`` words, BURST TERMINATE (1) and tRP after the PRECHARGE
@@ -427,9 +458,10 @@ asserts one cycle before the first write word and releases one cycle after
 the last.
 
 The SDRAM clock pin is driven by an ODDRX1F (D0 = 1, D1 = 0) clocked by
-``mem_clk_shifted``, the CLKOS output of the memory PLL. We set CLKOS to lag
-the memory clock by 135 degrees (2.81 ns, CLKOS_CPHASE 4 and FPHASE 4 in the
-terms of the clocking notes), and ``MEM_READ_LATENCY`` to 5.
+``mem_clk_shifted``, the CLKOS output of the memory PLL. CLKOS lags the
+memory clock by 123.75 degrees (2.578 ns, CLKOS_CPHASE 4 and FPHASE 3 in the
+terms of the clocking notes), and ``MEM_READ_LATENCY`` is 5. Both were chosen
+from the budgets below.
 
 The budgets use these figures, every one of them assumed:
 
@@ -446,8 +478,20 @@ The budgets use these figures, every one of them assumed:
        clock pin
      - 0.5 ns
      - assumed
+   * - skew between two outputs on opposite edges of the die (the full
+       spread of the output figure)
+     - 1.0 ns
+     - assumed
+   * - clock skew between an input register on the other edge of the die and
+       the clock pin's ODDRX1F
+     - 0.5 ns each way
+     - assumed
    * - PLL output phase error between CLKOP and CLKOS
-     - 0.2 ns
+     - 0.2 ns each way
+     - assumed
+   * - memory clock jitter between two edges up to four periods apart
+       (a PLL cascaded from the core PLL)
+     - 0.1 ns each way
      - assumed
    * - FPGA input register at the pad, no input delay: setup, hold
      - 0.5 ns, 1.0 ns
@@ -462,32 +506,70 @@ The budgets use these figures, every one of them assumed:
      - 1.5, 0.8, 5.4, 2.5 ns
      - assumed (see the part figures)
 
-Commands and write data. A command leaves its I/O register at a memory clock
-edge, and the SDRAM clock edge that samples it leaves the ODDRX1F 2.81 ns
-later through the same kind of path. Both see the same trace length up to the
-skew.
+The luma memory sits in banks 0 and 1, one bank pair. The mask memory has
+its clock, command, address and byte lane 3 in bank 3, and byte lanes 0 to 2
+in bank 6 on the other edge of the die (Pin and bank plan), so its budgets
+differ for those lanes.
 
-* Setup: 2.81 - 0.5 - 0.2 - 0.2 = 1.91 ns against tIS 1.5 ns, margin 0.41 ns.
-* Hold: 7.5 - 2.81 - 0.5 - 0.2 - 0.2 = 3.79 ns against tIH 0.8 ns, margin
-  2.99 ns.
+Commands and write data. A command leaves its I/O register at a memory clock
+edge, and the SDRAM clock edge that samples it leaves the ODDRX1F 2.578 ns
+later through the same kind of path. With ``s`` the output skew of the pin
+against the clock pin:
+
+* Setup: 2.578 - s - 0.2 - 0.2 - 0.1 against tIS 1.5 ns.
+* Hold: 7.5 - 2.578 - s - 0.2 - 0.2 - 0.1 against tIH 0.8 ns.
 
 Read data. Let the READ leave its I/O register at edge ``E``. The SDRAM clock
-edge that samples it reaches the SDRAM at ``E + 2.81 + (3.5 to 4.5) + (0.6
-to 0.8)``, that is ``E + 6.91`` to ``E + 8.11``. Word 0 is valid at the SDRAM
-from tAC after the second following SDRAM edge to tOH after the third, and
-reaches the FPGA pad one trace later:
+edge that samples it reaches the SDRAM at ``E + 2.578 (+-0.2) + (3.5 to 4.5)
++ (0.6 to 0.8)``, that is ``E + 6.48`` to ``E + 8.08``. Word 0 is valid at
+the SDRAM from tAC after the second following SDRAM edge to tOH after the
+third, and reaches the FPGA pad one trace later:
 
-* valid from at latest ``E + 8.11 + 15 + 5.4 + 0.8 = E + 29.31``;
-* valid until at earliest ``E + 6.91 + 22.5 + 2.5 + 0.6 = E + 32.51``.
+* valid from at latest ``E + 8.08 + 15 + 5.4 + 0.8 = E + 29.28``;
+* valid until at earliest ``E + 6.48 + 22.5 + 2.5 + 0.6 = E + 32.08``.
 
-The input register captures word 0 at ``E + 30.0``, which is
+The input register captures word 0 at ``E + 30.0 (+-0.1)``, which is
 ``MEM_READ_LATENCY`` = 5 clocks after the READ left the sequencer's command
-register, one clock before ``E``. Setup margin is 30.0 - 0.5 - 29.31 =
-0.19 ns and hold margin is 32.51 - 30.0 - 1.0 = 1.51 ns. The read window is
-3.2 ns wide, of which the input register needs 1.5 ns, so the phase cannot
-be centred for both directions at once. 135 degrees keeps both setup margins
-positive. At bring-up the two controls are the CLKOS phase (in 11.25 degree
-steps) and ``MEM_READ_LATENCY`` (4 to 7).
+register, one clock before ``E``. A capture register on the other edge of the
+die from the clock pin loses 0.5 ns more on each side.
+
+.. list-table:: Margins at 123.75 degrees and ``MEM_READ_LATENCY`` 5 (ns)
+   :header-rows: 1
+
+   * - Pins
+     - Setup
+     - Hold
+   * - luma commands, address and write data (s = 0.5)
+     - 1.578 - 1.5 = +0.08
+     - 3.922 - 0.8 = +3.12
+   * - luma read data
+     - 30.0 - 0.1 - 0.5 - 29.28 = +0.12
+     - 32.08 - 30.0 - 0.1 - 1.0 = +0.98
+   * - mask commands, address, lane 3 write data (s = 0.5)
+     - +0.08
+     - +3.12
+   * - mask lane 3 read data
+     - +0.12
+     - +0.98
+   * - mask lanes 0 to 2 write data (s = 1.0)
+     - 1.078 - 1.5 = -0.42
+     - 3.422 - 0.8 = +2.62
+   * - mask lanes 0 to 2 read data
+     - 0.12 - 0.5 = -0.38
+     - 0.98 - 0.5 = +0.48
+
+The phase is bounded by the luma memory from both sides. Command setup needs
+at least 2.5 ns and read setup allows at most 2.7 ns, and 123.75 degrees is
+the only step of 11.25 degrees between them. Other read latencies put the
+capture edge a whole period outside the read window. The mask memory's lanes
+0 to 2 cannot be met with any single phase: their write setup needs the clock
+at 3.0 ns or later and their read setup needs it at 2.2 ns or earlier. At
+123.75 degrees the worst of the two is -0.42 ns, which is also the best that
+any step gives. Both memories share the shifted clock and the capture clock,
+so only a separate clock phase for the mask SDRAM clock together with a later
+capture clock for its lanes 0 to 2 could meet both budgets. At bring-up the
+two controls are the CLKOS phase (in 11.25 degree steps) and
+``MEM_READ_LATENCY`` (4 to 7).
 
 Bus turnaround. After a read burst the SDRAM releases DQ tHZ (5.4 ns) after
 the edge that follows its last word. The earliest next write enables the FPGA
@@ -501,11 +583,13 @@ Verification
 16-line frames. Core streams run at 1080p rates: 480 luma words and 240 mask
 words per input line time of 1333 core clocks, while the display reads 240
 words per 1100-clock line. A testbench board model delays every FPGA output
-by 4.5 ns and read data by 0.5 ns, and the memory PLL phase is 135 degrees.
-A checker on each SDRAM enforces the cycle counts of the figure table, the
-command order of bursts and initialization, a single open bank, and the
-refresh gap. The run then resets the memory domain inside a luma write burst
-and checks the pins in reset, PRECHARGE ALL as the first command, the full
+by 4.5 ns and read data by 0.5 ns, and ``mem_clk_shifted`` lags the memory
+clock by 123.75 degrees (2.578 ns). A checker on each SDRAM enforces the
+cycle counts of the figure table, the command order of bursts and
+initialization (READ or WRITE exactly tRCD after its ACTIVE, PRECHARGE in
+the clock after BURST TERMINATE), a single open bank, bursts of at most 512
+words inside one page, and a refresh gap of at most 1527 clocks. The run
+then resets the memory domain inside a luma write burst and checks the pins in reset, PRECHARGE ALL as the first command, the full
 initialization, that no buffer survives, and three more frames. A loss then
 cuts a luma row and a mask row short, with ``loss_hold`` held for 4096 core
 clocks as the link monitor holds it, and the two frames after it are read
@@ -541,6 +625,22 @@ drop of the managers arrives in the core as exactly one pulse.
      - fail
      - fails on the first word of the frame after the loss, which reads the
        cut row of the frame before
+   * - the same bench run five more times, each changing WIDTH
+       and HEIGHT from 256 x 16 to 64 x 40 just after the grant of one kind
+       of burst (luma write, previous-frame read, mask write, warp read,
+       display fetch)
+     - pass
+     - pass: every burst keeps the row length it was granted with (the
+       display fetch in flight began and ended with 32 words), the display
+       frame in progress is read at the size its buffer was written at, no
+       burst leaves its page, longest refresh gap 1089 clocks or less
+   * - the same growing from 64 x 40 to 256 x 16 in a previous-frame read
+     - pass
+     - pass
+   * - a change 60 clocks after the grant, too late to cross inside the
+       burst
+     - undecided, never a pass
+     - reported as too late to decide, counted as the expected outcome
 
 The suite takes its SDRAM model from ``sim/sdram_model.sv`` and fails while
 that file is missing. The results above hold both with that model, which

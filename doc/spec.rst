@@ -567,12 +567,33 @@ and while the receive domain is held the core drains the previous-luma and
 warp FIFOs, so a row that the loss cut short never reaches the restarted
 path.
 
-The write streams carry no row flags, and the memory writers count rows by
-the words in their FIFOs. The luma and mask write FIFOs are therefore held in
-a unit reset for the whole loss hold, and a word that the core had packed but
-not yet written is dropped. Without this, the words of a row that the loss
-cut short would head row 0 of the next stored frame, and every later row of
-that frame would be shifted by the same number of words.
+The luma and mask write streams are kept in whole rows, so that no part row
+can head a stored frame and shift it:
+
+* The core enters a luma row into the write FIFO only when the FIFO has room
+  for all of it, and every row it enters is exactly ``WIDTH / 4`` words. A
+  line with too many data entries is cut at the last word of its row, a line
+  with too few is completed with zeros, and a line whose entries were all
+  lost is entered as a row of zeros. Mask rows are entered whole in the same
+  way, ``WIDTH / 8`` words each and at most ``HEIGHT`` a frame.
+* The first word of row 0 of every frame carries a frame-start flag. The
+  memory writer stores a flagged row only as row 0 of the buffer its latest
+  ``BEGIN`` gave it, drains every row ahead of it, and drains rows beyond
+  ``HEIGHT``.
+* A buffer becomes complete at ``END`` only when all of its rows were stored
+  whole, so a frame whose last row burst a loss cut is dropped with the loss.
+  A luma row that finds no room in the FIFO marks its frame damaged, and no
+  later row of that frame is entered. The frame is then not stored whole,
+  and its buffer is freed at the next ``BEGIN``.
+* The luma and mask write FIFOs are held in a unit reset for the whole loss
+  hold and for as long as either SDRAM is not initialized, and the words in
+  them are dropped.
+
+A frame whose ``ACT_FS`` arrives while the two SDRAMs are not both
+initialized (``STATUS`` bit 3 low) is not stored: it takes no buffer, its
+luma and mask are not written, and it is not counted as damaged. The first
+frame that starts once both are initialized is stored as frame A of a relock
+is, below.
 
 A single bad line marks its frame damaged. A bad blanking line damages the
 next frame. A frame whose ``ACT_FS`` is lost is not stored, and its bad line

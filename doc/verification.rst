@@ -295,6 +295,57 @@ Tests
        SDRAM bus, every display frame refined with TAG one above the last and
        showing the newest complete mask
      - 45-line working deadline, R18, the main path against the model
+   * - ``crc_symbol_error``, ``long_line``, ``short_line``
+     - 64 x 16 frames at the fastest line rate; in one active line of frame
+       N the CRC word's control symbol has one bit flipped (the CRC word is
+       decoded as a 33rd data entry), or the line has 33 or 31 data clocks
+       with a good CRC over them
+     - ``BAD_LINES`` 1, ``DAMAGED_FRAMES`` 1, ``LOSSES`` 0; every luma row of
+       N + 1 to N + 5 in the luma SDRAM equal to the row sent, their masks
+       equal to the model in memory and on the output link
+     - Input link (bad line), Recovery (whole rows)
+   * - ``wrong_length_burst``
+     - four lines of the wrong length within 16 lines, each with a good CRC
+     - ``BAD_LINES`` 4 and one loss, then relock and return
+     - Recovery (four bad lines)
+   * - ``memory_reset_long``
+     - 64 x 16 frames; the memory lock dropped for about 700 us, longer than
+       the loss hold and the relock, and returned so that the SDRAMs are
+       ready in the middle of a frame's active lines
+     - every stored luma row of the frames after it equal to the row sent
+       and in its own line, masks equal to the model
+     - Resets (memory alone), Recovery (whole rows)
+   * - ``write_fifo_overflow``
+     - 512 x 16 frames; the memory lock rises 5 us after the link aligns,
+       so the relock frame fills the luma write FIFO twice over before the
+       SDRAMs are ready
+     - the frame that starts after the SDRAMs are ready is the first one
+       stored, its mask all-clear and invalid and the next ones refined and
+       equal to the model in memory and on the output link, every stored
+       luma row equal to the row sent
+     - Recovery (frames before the SDRAMs are ready)
+   * - ``rows_queued_at_ready``
+     - 64 x 16 frames from power-up; the relock frame's rows wait in the
+       luma write FIFO for the SDRAMs, and the next frame starts 1 us after
+       they are ready
+     - as ``write_fifo_overflow``
+     - Recovery (whole rows, frames before the SDRAMs are ready)
+   * - ``loss_cuts_last_burst``
+     - 64 x 16 frames; the receive lock dropped 18 link clocks after the
+       last data clock of frame N, once while the last mask row burst runs
+       and once while the last luma row burst runs
+     - the loss cuts the burst; ``MASKS_WRITTEN`` equals the masks completed
+       whole on the mask SDRAM, display frames claimed after the loss show
+       the mask of N - 1 with ``REFINED`` 0, relock and return
+     - Frame buffers (``END`` after the last burst)
+   * - ``relock_resize``
+     - ``WIDTH`` and ``HEIGHT`` changed with ``RELOCK`` while bursts run on
+       both SDRAMs and inside a display row fetch of a refined display frame
+     - every burst at the SDRAM pins has the old or the new row length and
+       stays in its page, no refresh gap over 1527 clocks, the display frame
+       of the ``RELOCK`` goes out as its claimed mask or all-clear with
+       ``REFINED`` 0 after a clean prefix
+     - Register map (``RELOCK``), SDRAM channels
 
 ``tests/top/run_icarus_x.sh`` runs ``brachiopod_core`` in Icarus for 40 us
 after every domain has left reset, with all locks high and the lanes sending
@@ -492,9 +543,17 @@ before), 400 reads of the divergence port, and ``pair_overrun``.
 Results
 -------
 
-The suite runs in CI with four tests at a time. On a clean clone of
-f196fad all 15 tests pass, and so do the 27 comparisons of the masks after
-relock. On 1bc14dd ``domain_resets`` had failed, because the monitor
+The suite runs in CI with four tests at a time. On the tree of 1cb437f all
+24 tests pass. The nine tests from ``crc_symbol_error`` to
+``relock_resize`` in the table above were also run with the RTL of the
+commit before it (c945960) and every one of them failed there: stored luma
+rows shifted after a line of the wrong length, a CRC symbol error, a long
+memory reset, a write FIFO overflow and rows queued at ready; ``BAD_LINES``
+0 after lines of the wrong length; ``MASKS_WRITTEN`` counting a mask whose
+last burst a loss cut, and the display claiming it; a 1032-word mask burst
+and a display fetch that changed length inside the burst after a
+``RELOCK``. On a clean clone of f196fad all 15 tests of that time passed,
+and so did the 27 comparisons of the masks after relock. On 1bc14dd ``domain_resets`` had failed, because the monitor
 required every REFINED 0 frame to be all-clear, while the display specification
 keeps the pixels already sent by a frame that underflows. Its memory reset
 lands in display active lines, and the monitor now checks that case as the

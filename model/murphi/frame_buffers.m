@@ -8,6 +8,7 @@ const
   STALE_BUDGET: 1;            -- mask timeouts in one run
   RESET_BUDGET: 1;            -- memory-domain resets in one run
   DISPLAY_RESET_BUDGET: 1;
+  CUT_LIMIT: 1;               -- ENDs in a row that find the frame not whole, FRAMES - 2 at most
   HAVE_DISPLAY: true;         -- false gives the luma channel
 
   -- RULE CHOICES
@@ -17,6 +18,7 @@ const
   FREE_ON_END: true;          -- END frees the previous newest buffer when unheld
   FENCE_CLEAR: 2;             -- LOSS answers owed are forgotten: 0 never, 1 when the core sees a memory reset, 2 at the crossing reset
   DISPLAY_ABANDONS_CLAIM: true;
+  WHOLE_FRAMES_ONLY: true;    -- END completes a buffer only when every row went in whole
 
 type
   buffer_t: 0..BUFFERS-1;
@@ -34,6 +36,7 @@ type
     age: age_t;               -- completions since this one, saturating
     behind: boolean;          -- older than a mask shown as refined
     preloss: boolean;         -- holds data from before the last loss
+    wrapped: boolean;         -- its frame number has come round since BEGIN
   end;
 
   op_t: enum { OP_BEGIN, OP_ROWS, OP_END, OP_OPEN, OP_CLOSE, OP_LOSS, OP_STALE, OP_CLAIM };
@@ -64,6 +67,7 @@ var
   reader_buf: holder_t;
   display_buf: holder_t;
   newest: holder_t;
+  writer_cut: boolean;        -- the writer's buffer was left WRITING by an END
 
   -- CROSSINGS
   core_count: 0..CORE_DEPTH;
@@ -91,6 +95,7 @@ var
   resets_left: 0..RESET_BUDGET;
   display_resets_left: 0..DISPLAY_RESET_BUDGET;
   stales_left: 0..STALE_BUDGET;
+  cut_run: 0..CUT_LIMIT;      -- ENDs not whole since a buffer last completed or a loss
 
 -- FRAME NUMBERS AND QUEUES
 
@@ -106,6 +111,9 @@ procedure shift_frames();
 begin
   for b: buffer_t do
     if !isundefined(buffers[b].frame) then
+      if buffers[b].frame = 1 then
+        buffers[b].wrapped := true;
+      endif;
       buffers[b].frame := older(buffers[b].frame);
     endif;
     if !isundefined(buffers[b].content) then
@@ -136,6 +144,7 @@ begin
   undefine buffers[b].age;
   undefine buffers[b].behind;
   undefine buffers[b].preloss;
+  undefine buffers[b].wrapped;
 end;
 
 function held(b: buffer_t): boolean;
@@ -219,9 +228,16 @@ end;
 procedure do_begin(f: frame_t);
 var chosen: holder_t;
 begin
+  -- a frame that its END found not whole is dropped here
   if writer_buf != BUFFERS then
-    error "BEGIN while the writer holds a buffer";
+    if !writer_cut then
+      error "BEGIN before the END of the writer's frame";
+    endif;
+    make_free(writer_buf);
+    writer_buf := BUFFERS;
+    writer_cut := false;
   endif;
+
   chosen := BUFFERS;
   for b: buffer_t do
     if chosen = BUFFERS & buffers[b].state = FREE then
@@ -236,6 +252,7 @@ begin
   buffers[chosen].frame := f;
   buffers[chosen].behind := false;
   buffers[chosen].preloss := false;
+  buffers[chosen].wrapped := false;
   writer_buf := chosen;
   answer_push(TO_WRITER, true, f, false);
 end;
@@ -249,10 +266,17 @@ begin
   endif;
 end;
 
-procedure do_end(flag: boolean);
+procedure do_end(flag: boolean; whole: boolean);
 var b: buffer_t; previous: holder_t;
 begin
-  if writer_buf != BUFFERS then
+  if writer_buf != BUFFERS & !whole then
+    undefine buffers[writer_buf].content;
+    cut_run := cut_run + 1;
+  endif;
+
+  if writer_buf != BUFFERS & !whole & WHOLE_FRAMES_ONLY then
+    writer_cut := true;
+  elsif writer_buf != BUFFERS then
     b := writer_buf;
     for c: buffer_t do
       if c != b & buffers[c].state = COMPLETE & buffers[c].age < 2 then
@@ -263,6 +287,10 @@ begin
     buffers[b].valid := flag;
     buffers[b].age := 0;
     writer_buf := BUFFERS;
+    writer_cut := false;
+    if whole then
+      cut_run := 0;
+    endif;
     previous := newest;
     newest := b;
     if FREE_ON_END then
@@ -298,6 +326,7 @@ begin
   else
     assert buffers[chosen].state = COMPLETE "reader opened a buffer not complete";
     assert buffers[chosen].content = f "reader opened a buffer holding another frame";
+    assert !buffers[chosen].wrapped "reader opened a frame whose number has wrapped";
     for c: buffer_t do
       if buffers[c].state = COMPLETE then
         if buffers[c].frame = f then
@@ -325,6 +354,8 @@ begin
     make_free(writer_buf);
     writer_buf := BUFFERS;
   endif;
+  writer_cut := false;
+  cut_run := 0;
   for c: buffer_t do
     if buffers[c].state = COMPLETE then
       buffers[c].valid := false;
@@ -400,6 +431,7 @@ begin
   reader_buf := BUFFERS;
   display_buf := BUFFERS;
   newest := BUFFERS;
+  writer_cut := false;
   core_count := 0;
   for i: 0..CORE_DEPTH-1 do
     undefine core_queue[i];
@@ -423,6 +455,7 @@ begin
   resets_left := RESET_BUDGET;
   display_resets_left := DISPLAY_RESET_BUDGET;
   stales_left := STALE_BUDGET;
+  cut_run := 0;
 end;
 
 -- WRITER
@@ -597,7 +630,7 @@ end;
 -- MANAGER
 
 rule "manager takes a core command"
-  core_count > 0 & answer_count < ANSWER_DEPTH
+  core_count > 0 & answer_count < ANSWER_DEPTH & core_queue[0].op != OP_END
 ==>
 var message: message_r;
 begin
@@ -606,7 +639,6 @@ begin
   switch message.op
   case OP_BEGIN: do_begin(message.frame);
   case OP_ROWS: do_rows(message.frame);
-  case OP_END: do_end(message.flag);
   case OP_OPEN: do_open(message.frame);
   case OP_CLOSE: do_reader_close();
   case OP_LOSS: do_loss();
@@ -614,6 +646,22 @@ begin
   else error "core command not expected";
   endswitch;
 end;
+
+-- The memory writer reports whether every row of the frame went in whole
+-- since its BEGIN. A loss that cuts the last burst, or a frame that could not
+-- be stored whole, gives an END that changes no buffer.
+ruleset whole: boolean do
+  rule "manager takes an END"
+    core_count > 0 & answer_count < ANSWER_DEPTH & core_queue[0].op = OP_END
+    & (whole | (writer_buf != BUFFERS & cut_run < CUT_LIMIT))
+  ==>
+  var flag: boolean;
+  begin
+    flag := core_queue[0].flag;
+    core_pop();
+    do_end(flag, whole);
+  end;
+endruleset;
 
 rule "manager takes a display command"
   display_count > 0 & !display_answer_full
@@ -643,6 +691,7 @@ begin
   reader_buf := BUFFERS;
   display_buf := BUFFERS;
   newest := BUFFERS;
+  writer_cut := false;
   core_count := 0;
   for i: 0..CORE_DEPTH-1 do
     undefine core_queue[i];
@@ -656,6 +705,7 @@ begin
   display_answer_full := false;
   undefine display_answer;
   core_notice := true;
+  cut_run := 0;
   if FENCE_CLEAR = 2 then
     fence := 0;
   endif;

@@ -57,11 +57,13 @@ run() {
 
 run mask_channel "No error found"
 run luma_channel "No error found" HAVE_DISPLAY false
-run open_any_match "reader opened an older frame of the same number" OPEN_NEWEST_ONLY false
+run open_any_match "reader opened a frame whose number has wrapped" OPEN_NEWEST_ONLY false
 run no_free_on_end 'invariant "no complete buffer is leaked" failed' FREE_ON_END false
 run fence_never_cleared 'liveness property "input frames keep starting" violated' FENCE_CLEAR 0
 run fence_cleared_late "LOSS answer without a fence" FENCE_CLEAR 1
 run display_waits 'liveness property "display claims are answered" violated' DISPLAY_ABANDONS_CLAIM false
+run cut_end_completes 'invariant "complete buffers hold their frame" failed' WHOLE_FRAMES_ONLY false
+run cut_run_wraps "reader opened a frame whose number has wrapped" CUT_LIMIT 2
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
