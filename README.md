@@ -133,10 +133,18 @@ at e5ce000.
    gate-level smoke test. The Icarus four-state run
    (`tests/top/run_icarus_x.sh`) passed once outside CI, on an earlier
    version of the core, and is not in CI.
-6. **Assumed figures.** The SDRAM timing figures are JEDEC-style figures for
-   a -7 part, marked as assumed in doc/sdram.rst, because the IS42S32160F
-   datasheet was not read. The read and write setup margins are 0.19 and
-   0.41 ns with those figures. The IDDR71B and ODDR71B bit order (Q0 and D0
+6. **Mask SDRAM I/O budget not met, and assumed figures.** With the assumed
+   figures of doc/sdram.rst (I/O timing), the chosen 123.75 degrees and
+   `MEM_READ_LATENCY` 5 give the luma memory positive margins everywhere
+   (least +0.08 ns, command setup), but the mask memory's byte lanes 0 to 2
+   miss by -0.42 ns (write setup) and -0.38 ns (read setup). Their pins are
+   on the other edge of the die from the mask clock pin, and both memories
+   share one shifted clock and one capture clock, so no single phase meets
+   both directions. A separate phase for the mask SDRAM clock together with
+   a later capture clock for those lanes is the remedy, and is not built.
+   The SDRAM figures are JEDEC-style figures for a -7 part, because the
+   IS42S32160F datasheet was not read, and the FPGA I/O, PLL and board
+   figures are assumed too. The IDDR71B and ODDR71B bit order (Q0 and D0
    first on the wire) is assumed from the generic DDR primitives and must be
    confirmed on the board.
 7. **Board notes.** Every bank 8 ball carries a configuration function, so
@@ -159,7 +167,7 @@ at e5ce000.
     reserved and ignored.
 13. **Budgets.** `spi_regs` alone is about 1,470 LUT4, nearly the 1,500 that
     the estimate gives registers, counters and recovery together, and
-    `link_rx` is about 1,484 LUT4 and 298 CCU2C against 2,500 for the whole
+    `link_rx` is about 1,548 LUT4 and 298 CCU2C against 2,500 for the whole
     receive unit.
 14. **Repeated code.** `frame_ctrl` opens the next frame's previous luma and
     prior mask with two copies of one small state machine (ask, answer, late
