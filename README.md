@@ -64,8 +64,9 @@ are those of this repository; `runs/` holds the records.
 | `vote` out of context | 194.7, 149.7 MHz (seeds 1, 2) | 120 MHz | met | runs/ooc-vote, RTL of ac54294 |
 | `mask_warp` out of context | 145.9, 144.8 MHz | 120 MHz | met | runs/ooc-mask-warp, RTL of 911ee54 |
 | `evidence_path`, `refine_path` out of context | 157.9, 146.1 MHz (seed 1) | 120 MHz | met | doc/evidence_path.rst (3f41c8d), doc/refine_path.rst (6386a7e) |
-| `mem_system` out of context, memory clock | 178.57, 175.28, 179.31 MHz (seeds 1 to 3) | 177 MHz | met on seeds 1 and 3 | runs/ooc-mem-system, RTL of 5940209 |
-| Full image, memory clock | 146.74, 135.19, 142.17 MHz (seeds 1 to 3) | 133.35 MHz | met | runs/image, run 9 (206e58e) |
+| `mem_system` out of context, memory clock | 176.37, 177.59, 176.03 MHz (seeds 1 to 3) | 177 MHz | met on seed 2 only (known issue 15) | run of 1cb437f as in runs/ooc-mem-system |
+| `frame_ctrl` out of context | 164.47 MHz (seed 1) | 120 MHz | met | `make ooc UNIT=frame_ctrl` on 1cb437f |
+| Full image, memory clock | 146.74, 135.19, 142.17 MHz (seeds 1 to 3) | 133.35 MHz | met on run 9; not yet run on 1cb437f (known issue 16) | runs/image, run 9 (206e58e) |
 | Full image, core clock | 99.88, 103.04, 101.39 MHz (seeds 1 to 3) | 90 MHz | met | runs/image, run 9 (206e58e) |
 | Full image, receive and display clocks | at least 117.52 and 107.96 MHz on seeds 1 to 3 | 74.25 MHz | met | runs/image, run 9 (206e58e) |
 | Full image, crossing check | pass on seeds 1 to 3 | | met | `scripts/check_crossings.py` on run 9 (206e58e) |
@@ -76,7 +77,9 @@ are those of this repository; `runs/` holds the records.
 | Full-length masks against the model | 0 differing pixels in 3 masks in memory and 2 on the output link | bit-exact | met | runs/full-frame, 206e58e |
 | Masks after a loss and relock against the model | 27 masks after 9 relocks, 0 differing pixels in memory and on the output link | bit-exact | met | top-level loss tests in the CI run of f196fad |
 | Full path latency, computed | 20.6 line times at 1080p60 | 45 | met, and measured as above | doc/refine_path.rst (6386a7e) |
-| Murphi models of the buffer hand-off | 7 runs, no error, longest 58 s | under 5 min | met | doc/buffers.rst, `make model` on 3e03449, and again with the buffer manager of 178c2f4 (57 s, outside CI) |
+| Murphi models of the buffer hand-off | 9 runs, each with its expected result, longest 249 s on a busy machine | under 5 min | met | doc/buffers.rst, `make model` on the model of f20edf3 (outside CI) |
+| Top-level tests | 24 of 24 pass; the 9 added with 1cb437f each fail on c945960 | | met | `tests/top/run.sh` on 1cb437f |
+| SDRAM I/O budget at 123.75 degrees | luma least +0.08 ns; mask lanes 0 to 2 -0.42 ns write setup, -0.38 ns read setup | every margin positive | missed (known issue 6) | doc/sdram.rst (I/O timing), assumed figures |
 
 ### CI
 
@@ -180,3 +183,25 @@ at e5ce000.
     shared piece. The RTL ones were left because any netlist change moves
     the placement, and the timing margin on some seeds is small (item 1).
     The scripts and testbenches were not reworked in the time of this work.
+15. **Memory system out of context.** At 1cb437f `mem_system` alone reaches
+    176.37, 177.59 and 176.03 MHz against 177 MHz (a third over 133.33) on
+    seeds 1 to 3, about 32% over its clock. The worst path on every seed is
+    an EBR read port without its output register, clock to output 4.26 ns,
+    into one LUT and the registered head of a FIFO, the shortest path such a
+    port allows. Using the EBR output register would change every FIFO's
+    latency and was not done in this repair.
+16. **Full image not placed and routed at 1cb437f.** The run of seeds 1 to 4
+    on 1cb437f was started and had not finished when this work stopped, so
+    the full-image figures above are those of run 9 (206e58e), before the
+    write-stream, END and size-change repairs, and the crossing check and
+    placement picture were not redone.
+17. **Display size race.** A display frame can show wrong pixels with
+    `REFINED` 1 if the display registers are set to a new size before a
+    `RELOCK` and the display's claim is answered before the loss. The claim
+    answer does not carry the claimed buffer's size for the display to
+    compare.
+18. **Frame number wrap under cut frames.** The reader opens only the newest
+    complete buffer by its 8-bit frame number. A run of 255 frames in a row
+    not stored whole, with no loss, would let it open a 256-frame-old buffer.
+    The design bounds such runs to one (a second damaged frame in a row is a
+    loss), and the Murphi model checks the bound of one, not the wrap.
