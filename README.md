@@ -66,12 +66,12 @@ are those of this repository; `runs/` holds the records.
 | `evidence_path`, `refine_path` out of context | 157.9, 146.1 MHz (seed 1) | 120 MHz | met | doc/evidence_path.rst (3f41c8d), doc/refine_path.rst (6386a7e) |
 | `mem_system` out of context, memory clock | 176.37, 177.59, 176.03 MHz (seeds 1 to 3) | 177 MHz | met on seed 2 only (known issue 15) | run of 1cb437f as in runs/ooc-mem-system |
 | `frame_ctrl` out of context | 164.47 MHz (seed 1) | 120 MHz | met | `make ooc UNIT=frame_ctrl` on 1cb437f |
-| Full image, memory clock | 146.74, 135.19, 142.17 MHz (seeds 1 to 3) | 133.35 MHz | met on run 9; not yet run on 1cb437f (known issue 16) | runs/image, run 9 (206e58e) |
-| Full image, core clock | 99.88, 103.04, 101.39 MHz (seeds 1 to 3) | 90 MHz | met | runs/image, run 9 (206e58e) |
-| Full image, receive and display clocks | at least 117.52 and 107.96 MHz on seeds 1 to 3 | 74.25 MHz | met | runs/image, run 9 (206e58e) |
-| Full image, crossing check | pass on seeds 1 to 3 | | met | `scripts/check_crossings.py` on run 9 (206e58e) |
+| Full image, memory clock | 138.12, 137.29, 127.10, 131.18 MHz (seeds 1 to 4) | 133.35 MHz | met on seeds 1 and 2 (known issue 16) | runs/image, run 10 (1cb437f) |
+| Full image, core clock | 98.47, 93.95, 95.34, 81.97 MHz (seeds 1 to 4) | 90 MHz | met on seeds 1 to 3 | runs/image, run 10 (1cb437f) |
+| Full image, receive and display clocks | at least 127.06 and 114.26 MHz on seeds 1 to 4 | 74.25 MHz | met | runs/image, run 10 (1cb437f) |
+| Full image, crossing check | pass on seeds 1 and 2; not run on seeds 3 and 4, which miss timing and write no report | | met on the passing seeds | `scripts/check_crossings.py` on run 10 (1cb437f) |
 | Full image, hold | not reported by nextpnr 0.11.1 | every clock | unchecked | |
-| Full image utilization | 38,659 LUT cells, 32,400 flip-flops, 151 of 208 DP16KD, 61 of 156 MULT18X18D, 4 PLLs | about 53,000 LUTs, 164 EBR (estimates) | | runs/image, run 9 (206e58e) |
+| Full image utilization | 39,229 LUT cells, 32,690 flip-flops, 151 of 208 DP16KD, 61 of 156 MULT18X18D, 4 PLLs | about 53,000 LUTs, 164 EBR (estimates) | | runs/image, run 10 (1cb437f) |
 | Mask completion after the last line, full length | 20.61 to 20.62 line times on every frame (`MASK_LATENCY` reads 21) | 45 working, 64 limit | met | runs/full-frame, `make full-frame` on 206e58e (and 2f947d0) |
 | Core clocks per row pair, full length | 1950 (1920 plus 30 of fill), mean and maximum over 1620 pairs | 1920 plus fill | met | runs/full-frame, 206e58e |
 | Full-length masks against the model | 0 differing pixels in 3 masks in memory and 2 on the output link | bit-exact | met | runs/full-frame, 206e58e |
@@ -190,11 +190,12 @@ at e5ce000.
     into one LUT and the registered head of a FIFO, the shortest path such a
     port allows. Using the EBR output register would change every FIFO's
     latency and was not done in this repair.
-16. **Full image not placed and routed at 1cb437f.** The run of seeds 1 to 4
-    on 1cb437f was started and had not finished when this work stopped, so
-    the full-image figures above are those of run 9 (206e58e), before the
-    write-stream, END and size-change repairs, and the crossing check and
-    placement picture were not redone.
+16. **Full image on two of four seeds.** Run 10 (1cb437f) meets every
+    clock on seeds 1 and 2 only. Seeds 3 and 4 miss the memory clock (127.10
+    and 131.18 MHz) on a memory reset copy routed across the die to the LSR
+    of a mask SDRAM I/O register, and seed 4 misses the core clock (81.97
+    MHz) from the `HEIGHT` register into the pixel path's row-fill flags.
+    The placement picture in runs/image is still that of run 9.
 17. **Display size race.** A display frame can show wrong pixels with
     `REFINED` 1 if the display registers are set to a new size before a
     `RELOCK` and the display's claim is answered before the loss. The claim

@@ -248,3 +248,39 @@ along the top beside the luma SDRAM, with the mask channel in a band across
 the lower middle. The picture described under run 3 was replaced.
 
 Hold is still not reported by nextpnr 0.11.1.
+
+## Run 10: whole-row write streams, END of whole frames, row length per client, seeds 1 to 4
+
+Netlist of 1cb437f (`make -f flow/flow.mk seeds SEEDS="1 2 3 4"` on a
+snapshot of that commit), with the write-stream, END and size-change repairs
+and the memory clock phase at 123.75 degrees.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 90.00 | 98.47 | 93.95 | 95.34 | 81.97 |
+| mem_clk | 133.35 | 138.12 | 137.29 | 127.10 | 131.18 |
+| rx_sclk | 74.25 | 130.31 | 127.06 | 135.10 | 127.78 |
+| disp_clk | 74.25 | 114.26 | 119.30 | 114.44 | 119.85 |
+
+    Info: 	          TRELLIS_FF:   32690/  83640    39%
+    Info: 	        TRELLIS_COMB:   39229/  83640    46%
+    Info: 	              DP16KD:     151/    208    72%
+
+Seeds 1 and 2 meet every clock, and the crossing check
+(`scripts/check_crossings.py` with the route log) passes on both. Seeds 3
+and 4 miss, so nextpnr wrote no report for them and the crossing check was
+not run there. Their worst memory-clock path is a copy of the memory reset
+into the LSR input of a mask SDRAM I/O register on the far edge of the die
+(`msd_dqm[2]`, `msd_dq[22]`), 7.87 and 7.62 ns of which 7.4 and 7.1 ns are
+routing. Seed 4's worst core-clock path runs from the `HEIGHT` register into
+the row-fill flags of the pixel path's back end (12.20 ns). On seeds 1 and 2
+the memory clock keeps 3.6 and 3.0% over its target, less than run 9's
+worst seed gave (135.19), and the margin of the core clock on seed 2 is 4%.
+
+| Run | Memory clock, worst passing seed | Core clock, worst passing seed |
+|---|---|---|
+| 9 (206e58e) | 135.19 | 99.88 |
+| 10 (1cb437f) | 137.29 | 93.95 |
+
+The placement picture was not redrawn for this run: the seeds target keeps
+no routed JSON, and `placement-full-seed1.png` still shows run 9.
