@@ -83,17 +83,16 @@ are those of this repository; `runs/` holds the records.
 
 ### CI
 
-`make ci` on a clean clone of e5ce000 with an empty HOME (the run that CI
-performs) exited 0 in 16.4 minutes and printed `37 passed, 0 failed`: lint,
-the Python tests, all 15 unit suites, all 15 top-level tests, image
+`make ci` on a clean clone of 4e692a1 (RTL of 1cb437f) with an empty HOME
+(the run that CI performs) exited 0 and printed `46 passed, 0 failed`: lint,
+the Python tests, all 15 unit suites, all 24 top-level tests, image
 synthesis with the local-reset check, place and route of seed 1 (every clock
-met, memory clock 146.74 MHz, core clock 99.88 MHz), packing, the routed
-crossing check, and the planted faults (four, one of them in the pin file,
-all caught). The same run on f196fad took 16.5 minutes, and the one on
-efd82ad 27.3 minutes, most of it in the route. Later commits change
-documents only.
+met, memory clock 138.12 MHz, core clock 98.47 MHz), packing, the routed
+crossing check, and the planted faults. It took 43 minutes, on a machine that
+was also running four place-and-route seeds and three out-of-context runs.
+The run on e5ce000, with 37 checks on an idle machine, took 16.4 minutes.
 
-| Top-level test | Result on e5ce000 |
+| Top-level test | Result on e5ce000 (all 24 passed again on 4e692a1) |
 |---|---|
 | monitor_faults, word_model, spi_protocol (bench self-tests) | pass |
 | serial_skew | pass |
@@ -195,7 +194,6 @@ at e5ce000.
     and 131.18 MHz) on a memory reset copy routed across the die to the LSR
     of a mask SDRAM I/O register, and seed 4 misses the core clock (81.97
     MHz) from the `HEIGHT` register into the pixel path's row-fill flags.
-    The placement picture in runs/image is still that of run 9.
 17. **Display size race.** A display frame can show wrong pixels with
     `REFINED` 1 if the display registers are set to a new size before a
     `RELOCK` and the display's claim is answered before the loss. The claim

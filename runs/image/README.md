@@ -282,5 +282,9 @@ worst seed gave (135.19), and the margin of the core clock on seed 2 is 4%.
 | 9 (206e58e) | 135.19 | 99.88 |
 | 10 (1cb437f) | 137.29 | 93.95 |
 
-The placement picture was not redrawn for this run: the seeds target keeps
-no routed JSON, and `placement-full-seed1.png` still shows run 9.
+`placement-full-seed1.png` now shows seed 1 of this netlist, from the
+clean-clone CI route of 4e692a1 (same RTL, same figures as seed 1 above),
+drawn by `scripts/placement_png.py` from its `routed.json`. The error path
+(red) fills the middle, the vote (blue) the bottom, the warp (violet) the
+top left, and the memory system (green) sits along the top and at the
+right beside the SDRAM banks.
