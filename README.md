@@ -64,8 +64,8 @@ are those of this repository; `runs/` holds the records.
 | `vote` out of context | 194.7, 149.7 MHz (seeds 1, 2) | 120 MHz | met | runs/ooc-vote, RTL of ac54294 |
 | `mask_warp` out of context | 145.9, 144.8 MHz | 120 MHz | met | runs/ooc-mask-warp, RTL of 911ee54 |
 | `evidence_path`, `refine_path` out of context | 157.9, 146.1 MHz (seed 1) | 120 MHz | met | doc/evidence_path.rst (3f41c8d), doc/refine_path.rst (6386a7e) |
-| `mem_system` out of context, memory clock | 176.37, 177.59, 176.03 MHz (seeds 1 to 3) | 177 MHz | met on seed 2 only (known issue 15) | run of 1cb437f as in runs/ooc-mem-system |
-| `frame_ctrl` out of context | 164.47 MHz (seed 1) | 120 MHz | met | `make ooc UNIT=frame_ctrl` on 1cb437f |
+| `mem_system` out of context, memory clock | 176.37, 177.59, 176.03 MHz (seeds 1 to 3) | 177 MHz | met on seed 2 only (known issue 15) | runs/ooc-mem-system, RTL of 1cb437f |
+| `frame_ctrl` out of context | 164.47, 162.50 MHz (seeds 1, 2) | 120 MHz | met | runs/ooc-frame-ctrl, RTL of 1cb437f |
 | Full image, memory clock | 138.12, 137.29, 127.10, 131.18 MHz (seeds 1 to 4) | 133.35 MHz | met on seeds 1 and 2 (known issue 16) | runs/image, run 10 (1cb437f) |
 | Full image, core clock | 98.47, 93.95, 95.34, 81.97 MHz (seeds 1 to 4) | 90 MHz | met on seeds 1 to 3 | runs/image, run 10 (1cb437f) |
 | Full image, receive and display clocks | at least 127.06 and 114.26 MHz on seeds 1 to 4 | 74.25 MHz | met | runs/image, run 10 (1cb437f) |
@@ -182,6 +182,14 @@ at e5ce000.
     shared piece. The RTL ones were left because any netlist change moves
     the placement, and the timing margin on some seeds is small (item 1).
     The scripts and testbenches were not reworked in the time of this work.
+    Two more came with the write-stream repair (1cb437f): `mask_channel`
+    latches each restart's row length and row count in registers of its own,
+    beside the same values that its `row_writer` latches at the same restart,
+    and could take them from the writer; and `frame_ctrl` emits a luma word
+    from two branches (packing and short-row padding) with the same five
+    updates. Both were left because the change would move a placement that
+    meets every clock on only two of four seeds (item 16), and would need a
+    new place and route.
 15. **Memory system out of context.** At 1cb437f `mem_system` alone reaches
     176.37, 177.59 and 176.03 MHz against 177 MHz (a third over 133.33) on
     seeds 1 to 3, about 32% over its clock. The worst path on every seed is

@@ -175,3 +175,26 @@ No path of the memory system's own logic is among the worst. Seed 2 misses
 the unit target by 1%. The block RAM's own output register would take the
 clock-to-out off this path at the cost of a clock of read latency, and it
 has not been tried.
+
+## Whole-row writers and per-client row length (1cb437f)
+
+The same commands on the RTL of 1cb437f (write-stream frame-start flag,
+whole-frame END, row length latched per client, each mask buffer's size
+kept), seeds 1 to 3 side by side on a machine also running the full image.
+
+| Seed | mem_clk (MHz) | core_clk (MHz) | disp_clk (MHz) | Result at 177 / 120 / 100 |
+|---|---|---|---|---|
+| 1 | 176.37 | 180.67 | 181.09 | fail, pass, pass |
+| 2 | 177.59 | 177.40 | 185.39 | pass, pass, pass |
+| 3 | 176.03 | 175.93 | 185.67 | fail, pass, pass |
+
+The worst memory-clock path on seed 3 is again a write FIFO block RAM into
+its registered head, now of the mask write FIFO:
+
+    Info:   clk-to-q  4.26  4.26 Source mask_write_fifo.storage.0.0.DOB1
+    Info:      setup  0.00  5.68 Source mask_write_fifo.registered_output.head_data_TRELLIS_FF_Q_19.DI
+    Info: 4.44 ns logic, 1.24 ns routing
+
+The memory system misses its unit target by at most 0.6% on two seeds, on
+the same block-RAM path as before; the block RAM output register is still
+untried. In the full image (runs/image, run 10) this path is not the worst.
