@@ -633,8 +633,9 @@ module brachiopod_core #(
     end
 
     // DISPLAY
-    logic        disp_claim, disp_flush, disp_claim_done, disp_claim_ok, disp_claim_valid;
+    logic        disp_claim, disp_flush, disp_claim_done, disp_claim_ok, disp_claim_valid, disp_claim_sized;
     logic [7:0]  disp_claim_frame;
+    logic [10:0] disp_claim_width, disp_claim_height;
     logic        disp_rd_valid, disp_rd_ready, disp_underflow;
     logic [31:0] disp_rd_data;
 
@@ -658,10 +659,13 @@ module brachiopod_core #(
         .disp_clk          (disp_clk),
         .disp_reset        (disp_reset),
         .disp_claim        (disp_claim),
+        .disp_claim_width  (disp_claim_width),
+        .disp_claim_height (disp_claim_height),
         .disp_flush        (disp_flush),
         .disp_claim_done   (disp_claim_done),
         .disp_claim_ok     (disp_claim_ok),
         .disp_claim_valid  (disp_claim_valid),
+        .disp_claim_sized  (disp_claim_sized),
         .disp_claim_frame  (disp_claim_frame),
         .disp_rd_valid     (disp_rd_valid),
         .disp_rd_ready     (disp_rd_ready),
@@ -719,9 +723,12 @@ module brachiopod_core #(
         .width             (width),
         .height            (height),
         .disp_claim        (disp_claim),
+        .disp_claim_width  (disp_claim_width),
+        .disp_claim_height (disp_claim_height),
         .disp_claim_done   (disp_claim_done),
         .disp_claim_ok     (disp_claim_ok),
         .disp_claim_valid  (disp_claim_valid),
+        .disp_claim_sized  (disp_claim_sized),
         .disp_claim_frame  (disp_claim_frame),
         .disp_rd_valid     (disp_rd_valid),
         .disp_rd_ready     (disp_rd_ready),

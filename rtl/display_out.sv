@@ -21,10 +21,13 @@ module display_out (
     input  logic        disp_reset,
 
     output logic        disp_claim,
+    output logic [10:0] disp_claim_width,
+    output logic [10:0] disp_claim_height,
     output logic        disp_flush,
     input  logic        disp_claim_done,
     input  logic        disp_claim_ok,
     input  logic        disp_claim_valid,
+    input  logic        disp_claim_sized,
     input  logic [7:0]  disp_claim_frame,
 
     input  logic        disp_rd_valid,
@@ -128,6 +131,8 @@ module display_out (
             v_sync_end    <= 16'd1089;
             force_clear   <= 1'b0;
             size_match    <= 1'b0;
+            disp_claim_width  <= '0;
+            disp_claim_height <= '0;
         end else begin
             if (settings_updated && settings_seen != 2'd2)
                 settings_seen <= settings_seen + 2'd1;
@@ -148,6 +153,8 @@ module display_out (
                 force_clear   <= next_force;
                 size_match    <= {next_h_active, 1'b0} == {6'b0, next_width}
                               && next_v_active == {5'b0, next_height};
+                disp_claim_width  <= next_width;
+                disp_claim_height <= next_height;
                 hcount        <= '0;
                 vcount        <= next_v_active;
             end else if (!start_pending) begin
@@ -198,7 +205,7 @@ module display_out (
     // only up to the first active clock of the frame.
     logic       answer_wait;
     logic       answered;
-    logic       claim_ok, claim_valid;
+    logic       claim_ok, claim_valid, claim_sized;
     logic [1:0] claim_tag;
     logic       last_ok;
     logic [7:0] last_frame;
@@ -206,7 +213,7 @@ module display_out (
     logic       read_enable;
 
     assign disp_claim  = a_frame_start;
-    assign read_enable = answered && claim_ok && claim_valid && !force_clear && size_match;
+    assign read_enable = answered && claim_ok && claim_valid && claim_sized && !force_clear && size_match;
 
     always_ff @(posedge disp_clk) begin
         if (disp_reset) begin
@@ -214,6 +221,7 @@ module display_out (
             answered     <= 1'b0;
             claim_ok     <= 1'b0;
             claim_valid  <= 1'b0;
+            claim_sized  <= 1'b0;
             claim_tag    <= '0;
             disp_flush   <= 1'b0;
             last_ok      <= 1'b0;
@@ -230,6 +238,7 @@ module display_out (
                 answered    <= 1'b0;
                 claim_ok    <= 1'b0;
                 claim_valid <= 1'b0;
+                claim_sized <= 1'b0;
                 claim_tag   <= '0;
             end else if (answer_wait && a_first) begin
                 answer_wait <= 1'b0;
@@ -240,6 +249,7 @@ module display_out (
                 answered     <= 1'b1;
                 claim_ok     <= disp_claim_ok;
                 claim_valid  <= disp_claim_valid;
+                claim_sized  <= disp_claim_sized;
                 claim_tag    <= disp_claim_frame[1:0];
                 disp_flush   <= 1'b0;
                 last_ok      <= disp_claim_ok;

@@ -14,6 +14,9 @@ module mask_channel #(
     input  logic        display_restart,
     input  logic        display_buffer_valid,
     input  logic [1:0]  display_buffer,
+    input  logic [9:0]  claim_words,         // mask row length of the display frame
+    input  logic [10:0] claim_rows,
+    output logic [2:0]  claim_sized,         // buffer written at the claim's size
     output logic        display_push_valid,
     output logic [31:0] display_push_data,
     input  logic        display_fifo_ready,
@@ -72,9 +75,8 @@ module mask_channel #(
 
     // WRITTEN SIZES
     // Each buffer keeps the row length and row count that its writer took at
-    // the restart, and the display fetches a claimed buffer with them. A
-    // claim served between a relock's new settings and its LOSS can still get
-    // a valid buffer of the old size, which the display frame then shows.
+    // the restart. The display fetches a claimed buffer with them, and shows
+    // it only if they equal the size of its own frame.
     logic [2:0][9:0]  written_words;
     logic [2:0][10:0] written_rows;
     logic             write_restarted;
@@ -89,17 +91,20 @@ module mask_channel #(
             restart_rows    <= '0;
             written_words   <= '0;
             written_rows    <= '0;
+            claim_sized     <= '0;
         end else begin
             write_restarted <= write_restart;
             if (write_restart) begin
                 restart_words <= burst_words;
                 restart_rows  <= height;
             end
-            for (int k = 0; k < 3; k++)
+            for (int k = 0; k < 3; k++) begin
                 if (write_restarted && write_buffer_valid && write_buffer == 2'(k)) begin
                     written_words[k] <= restart_words;
                     written_rows[k]  <= restart_rows;
                 end
+                claim_sized[k] <= written_words[k] == claim_words && written_rows[k] == claim_rows;
+            end
         end
 
     // CLAIMED SIZE

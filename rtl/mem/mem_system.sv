@@ -74,9 +74,12 @@ module mem_system #(
     input  logic        disp_reset,     // also sets the FIFO local resets
     /* verilator lint_on SYNCASYNCNET */
     input  logic        disp_claim,
+    input  logic [10:0] disp_claim_width,    // WIDTH and HEIGHT of the claiming frame
+    input  logic [10:0] disp_claim_height,
     output logic        disp_claim_done,
     output logic        disp_claim_ok,
     output logic        disp_claim_valid,
+    output logic        disp_claim_sized,
     output logic [7:0]  disp_claim_frame,
     output logic        disp_rd_valid,
     input  logic        disp_rd_ready,
@@ -210,23 +213,30 @@ module mem_system #(
     );
 
     // DISPLAY CLAIMS
-    logic       claim_pending;
-    logic       claim_arrived;
-    logic       claim_send, claim_idle;
-    logic [9:0] claim_word;
+    logic        claim_pending;
+    logic        claim_arrived;
+    logic        claim_send, claim_idle;
+    logic [10:0] claim_word;
+    logic [10:0] claim_width, claim_height;
+    logic [2:0]  claim_sized;
+    logic [3:0]  buffer_sized;
 
-    cdc_word #(.WIDTH(1)) claim_crossing (
+    assign buffer_sized = {1'b0, claim_sized};
+
+    // The claim's size stays in the crossing until the claim is answered.
+    cdc_word #(.WIDTH(22)) claim_crossing (
         .src_clk(disp_clk), .src_reset(disp_reset), .src_valid(disp_claim), .src_ready(),
-        .src_data(1'b1),
+        .src_data({disp_claim_width, disp_claim_height}),
         .dst_clk(mem_clk), .dst_reset(reset_control), .dst_ready(!claim_pending && !disp_down),
-        .dst_data(), .dst_updated(claim_arrived)
+        .dst_data({claim_width, claim_height}), .dst_updated(claim_arrived)
     );
 
-    cdc_word #(.WIDTH(10)) claim_answer_crossing (
+    cdc_word #(.WIDTH(11)) claim_answer_crossing (
         .src_clk(mem_clk), .src_reset(reset_control), .src_valid(claim_send), .src_ready(claim_idle),
         .src_data(claim_word),
         .dst_clk(disp_clk), .dst_reset(disp_reset), .dst_ready(1'b1),
-        .dst_data({disp_claim_ok, disp_claim_valid, disp_claim_frame}), .dst_updated(disp_claim_done)
+        .dst_data({disp_claim_ok, disp_claim_valid, disp_claim_sized, disp_claim_frame}),
+        .dst_updated(disp_claim_done)
     );
 
     // ROW REQUESTS
@@ -684,7 +694,7 @@ module mem_system #(
                     ? {code, luma_heard_ok, luma_heard_frame}
                     : {code, mask_heard_ok, mask_heard_frame};
         claim_send  = (step == P_CLAIM_ANSWER);
-        claim_word  = {mask_heard_ok, mask_heard_flag, mask_heard_frame};
+        claim_word  = {mask_heard_ok, mask_heard_flag, buffer_sized[mask_heard_buffer], mask_heard_frame};
     end
 
     // CLIENT CONTROLS
@@ -749,6 +759,7 @@ module mem_system #(
         .read_latency(latency), .burst_words({2'b00, mem_width[10:3]}), .height(mem_height),
         .ready(mask_ready),
         .display_restart, .display_buffer_valid(display_valid), .display_buffer,
+        .claim_words({2'b00, claim_width[10:3]}), .claim_rows(claim_height), .claim_sized,
         .display_push_valid, .display_push_data,
         .display_fifo_ready, .display_fifo_level, .display_idle(),
         .write_restart(mask_restart), .write_buffer_valid(mask_write_valid),
@@ -841,7 +852,7 @@ module mem_system #(
     // the cycle after its command.
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused_inputs;
-    assign unused_inputs = luma_wr_last ^ mask_wr_last ^ disp_underflow ^ (|mem_width[1:0])
+    assign unused_inputs = luma_wr_last ^ mask_wr_last ^ disp_underflow ^ (|mem_width[1:0]) ^ (|claim_width[2:0])
                          ^ luma_rsp_valid ^ mask_rsp_valid ^ luma_rsp_flag;
     /* verilator lint_on UNUSEDSIGNAL */
 
