@@ -33,24 +33,36 @@ module sdram_io (
     // The register primitives carry the I/O packing attribute, so every one of
     // them lands in its pad's IOLOGIC and nothing sits between it and the pin.
 
+    // PIN RESETS
+    // The pin registers are spread along the bank edges, far from the
+    // channel logic, so each pin group takes its reset from a copy of its
+    // own that the placer can put beside it. The pins leave reset one clock
+    // after the controller, which then still sends NOP.
+    logic       command_reset;
+    logic [3:0] lane_reset;
+
+    reset_copies #(.COPIES(5)) pin_resets (
+        .clk, .reset, .copies({lane_reset, command_reset})
+    );
+
     // CONTROL PINS
-    OFS1P3JX cke_reg   (.SCLK(clk), .SP(1'b1), .PD(reset), .D(1'b1),      .Q(sd_cke));
-    OFS1P3JX cs_reg    (.SCLK(clk), .SP(1'b1), .PD(reset), .D(cmd_cs_n),  .Q(sd_cs_n));
-    OFS1P3JX ras_reg   (.SCLK(clk), .SP(1'b1), .PD(reset), .D(cmd_ras_n), .Q(sd_ras_n));
-    OFS1P3JX cas_reg   (.SCLK(clk), .SP(1'b1), .PD(reset), .D(cmd_cas_n), .Q(sd_cas_n));
-    OFS1P3JX we_reg    (.SCLK(clk), .SP(1'b1), .PD(reset), .D(cmd_we_n),  .Q(sd_we_n));
+    OFS1P3JX cke_reg   (.SCLK(clk), .SP(1'b1), .PD(command_reset), .D(1'b1),      .Q(sd_cke));
+    OFS1P3JX cs_reg    (.SCLK(clk), .SP(1'b1), .PD(command_reset), .D(cmd_cs_n),  .Q(sd_cs_n));
+    OFS1P3JX ras_reg   (.SCLK(clk), .SP(1'b1), .PD(command_reset), .D(cmd_ras_n), .Q(sd_ras_n));
+    OFS1P3JX cas_reg   (.SCLK(clk), .SP(1'b1), .PD(command_reset), .D(cmd_cas_n), .Q(sd_cas_n));
+    OFS1P3JX we_reg    (.SCLK(clk), .SP(1'b1), .PD(command_reset), .D(cmd_we_n),  .Q(sd_we_n));
 
     // ADDRESS PINS
     for (genvar i = 0; i < 2; i++) begin : bank_pins
-        OFS1P3IX ba_reg (.SCLK(clk), .SP(1'b1), .CD(reset), .D(cmd_ba[i]), .Q(sd_ba[i]));
+        OFS1P3IX ba_reg (.SCLK(clk), .SP(1'b1), .CD(command_reset), .D(cmd_ba[i]), .Q(sd_ba[i]));
     end
 
     for (genvar i = 0; i < 13; i++) begin : address_pins
-        OFS1P3IX a_reg (.SCLK(clk), .SP(1'b1), .CD(reset), .D(cmd_a[i]), .Q(sd_a[i]));
+        OFS1P3IX a_reg (.SCLK(clk), .SP(1'b1), .CD(command_reset), .D(cmd_a[i]), .Q(sd_a[i]));
     end
 
     for (genvar i = 0; i < 4; i++) begin : mask_pins
-        OFS1P3JX dqm_reg (.SCLK(clk), .SP(1'b1), .PD(reset), .D(cmd_dqm[i]), .Q(sd_dqm[i]));
+        OFS1P3JX dqm_reg (.SCLK(clk), .SP(1'b1), .PD(lane_reset[i]), .D(cmd_dqm[i]), .Q(sd_dqm[i]));
     end
 
     // DATA PINS
@@ -64,15 +76,15 @@ module sdram_io (
     logic [31:0] dq_out;
     logic [31:0] dq_drive;
 
-    always_ff @(posedge clk)
-        if (reset)
-            dq_drive <= '0;
-        else
-            dq_drive <= {32{cmd_dq_drive}};
-
     for (genvar i = 0; i < 32; i++) begin : data_pins
-        OFS1P3IX dq_out_reg (.SCLK(clk), .SP(1'b1), .CD(reset), .D(cmd_dq[i]), .Q(dq_out[i]));
-        IFS1P3IX dq_in_reg  (.SCLK(clk), .SP(1'b1), .CD(reset), .D(sd_dq[i]),  .Q(dq_captured[i]));
+        always_ff @(posedge clk)
+            if (lane_reset[i / 8])
+                dq_drive[i] <= 1'b0;
+            else
+                dq_drive[i] <= cmd_dq_drive;
+
+        OFS1P3IX dq_out_reg (.SCLK(clk), .SP(1'b1), .CD(lane_reset[i / 8]), .D(cmd_dq[i]), .Q(dq_out[i]));
+        IFS1P3IX dq_in_reg  (.SCLK(clk), .SP(1'b1), .CD(lane_reset[i / 8]), .D(sd_dq[i]),  .Q(dq_captured[i]));
         assign sd_dq[i] = dq_drive[i] ? dq_out[i] : 1'bz;
     end
 
