@@ -254,7 +254,10 @@ by the model. The outcomes of the pairs that act on the same buffer are:
   buffer just ended.
 * ``LOSS`` and ``CLAIM``. With ``CLAIM`` first the display may get a valid
   buffer and show it refined for one more display frame, because ``LOSS``
-  does not take the display's buffer away. With ``LOSS`` first it gets the
+  does not take the display's buffer away. It shows it only if the buffer
+  was written at the display frame's own ``WIDTH`` and ``HEIGHT`` (Display
+  output and registers, All-clear rules), so a size change never shows an
+  old mask. With ``LOSS`` first it gets the
   same buffer marked invalid and sends all-clear. ``STALE`` behaves the same
   way.
 * Display ``CLOSE`` or ``CLAIM`` and writer ``BEGIN``. A buffer freed by the

@@ -111,16 +111,25 @@ All-clear rules
 A frame reads its buffer, and sends its mask pixels, only if all of these
 hold at its first active clock:
 
-* the claim answer came before the first active clock, with ``ok`` and
-  ``valid`` set;
+* the claim answer came before the first active clock, with ``ok``,
+  ``valid`` and ``sized`` set;
 * ``FORCE_ALL_CLEAR`` (working copy) is 0;
 * ``DISP_H_ACTIVE`` equals ``WIDTH / 2`` and ``DISP_V_ACTIVE`` equals
   ``HEIGHT`` (``2 * DISP_H_ACTIVE == WIDTH`` is compared exactly).
 
 Otherwise every mask pixel of the frame is 0, the display reads nothing from
 its FIFO, and ``REFINED`` for the frame is 0. The memory system still fetches
-the claimed buffer into the display FIFO, and the next claim discards it. ``FORCE_ALL_CLEAR``, ``WIDTH`` and ``HEIGHT``
-are taken at the frame start together with the timing registers.
+the claimed buffer into the display FIFO, and the next claim discards it.
+``FORCE_ALL_CLEAR``, ``WIDTH`` and ``HEIGHT`` are taken at the frame start
+together with the timing registers.
+
+The claim carries the frame's ``WIDTH`` and ``HEIGHT``, and the memory system
+sets ``sized`` when the claimed buffer was written with that row length
+(``WIDTH / 8`` words) and that row count. Each buffer keeps the size that its
+writer took at its ``BEGIN``. Without this check a claim served between a
+``RELOCK``'s new size and its ``LOSS`` would show the newest mask of the old
+size, because the ``LOSS`` can wait behind the ``END`` of the frame in flight
+while a claim is served ahead of pending events.
 
 Underflow
 ~~~~~~~~~

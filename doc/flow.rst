@@ -77,11 +77,12 @@ Targets
      - none
      - extra options for the crossing check
    * - ``LOCAL_RESETS``
-     - 18
+     - 28
      - fewest local reset registers that synthesis must keep
 
-Every async FIFO, every row reader and the memory system take their domain
-resets through local registers (``reset_local``), so that no logic path
+Every async FIFO, every row reader, the memory system and each SDRAM pin
+group (command and address pins, each byte lane) take their domain resets
+through local registers (``reset_local``), so that no logic path
 starts at one reset register on the far side of the die. Yosys would merge these registers, which
 all share a clock and an input, into one per domain. ``flow/synth.tcl`` marks
 them as kept before synthesis, and ``flow/check_local_resets.py`` fails the

@@ -460,10 +460,14 @@ Memory system, display side
    * - ``disp_claim``
      - pulse at the first clock of display vertical blanking; the display
        releases its buffer and claims the newest complete mask
+   * - ``disp_claim_width[10:0]``, ``disp_claim_height[10:0]``
+     - ``WIDTH`` and ``HEIGHT`` that the display frame took at its start,
+       carried with the claim
    * - ``disp_claim_done``, ``disp_claim_ok``, ``disp_claim_valid``,
-       ``disp_claim_frame[7:0]``
+       ``disp_claim_sized``, ``disp_claim_frame[7:0]``
      - answer, at most 64 display clocks after the claim; ``ok`` is 0 when no
-       buffer is complete
+       buffer is complete, ``sized`` is 1 when the buffer was written at the
+       claim's width and height
    * - ``disp_rd_valid``, ``disp_rd_ready``, ``disp_rd_data[31:0]``
      - mask words of rows 0 to HEIGHT-1 of the claimed buffer, 8 pixels
        each, pixel 0 in bits 3:0, only when ``ok``

@@ -171,7 +171,9 @@ The channel is then ready. While the memory domain is in reset, every output
 is held at NOP (CS_n high) with CKE high, DQM high and DQ released, from the
 first memory clock edge at which the reset is seen. The output registers
 take the reset synchronously, so a reset that asserts between two edges
-never moves a pin inside the SDRAM's setup or hold window.
+never moves a pin inside the SDRAM's setup or hold window. Each pin group
+takes it from a reset copy of its own, placed beside the group, so the pins
+leave reset one clock after the sequencer, which sends NOP in that clock.
 
 Memory map
 ----------

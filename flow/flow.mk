@@ -32,9 +32,9 @@ $(BUILD)/synth/stamp: FORCE
 $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/stamp
 	TOP=$(TOP) FILES=$(FILES) OUT=$(@D) timeout $(TIMEOUT) yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
-# Six async FIFOs with two local resets each, three memory reset copies and
-# three row readers.
-LOCAL_RESETS ?= 18
+# Six async FIFOs with two local resets each, three memory reset copies,
+# three row readers and five pin reset copies on each SDRAM.
+LOCAL_RESETS ?= 28
 
 synth: $(BUILD)/synth/$(TOP).json
 	python3 flow/utilization.py $(BUILD)/synth/stat.json
