@@ -694,7 +694,8 @@ module mem_system #(
                     ? {code, luma_heard_ok, luma_heard_frame}
                     : {code, mask_heard_ok, mask_heard_frame};
         claim_send  = (step == P_CLAIM_ANSWER);
-        claim_word  = {mask_heard_ok, mask_heard_flag, buffer_sized[mask_heard_buffer], mask_heard_frame};
+        claim_word  = {mask_heard_ok, mask_heard_flag, mask_heard_ok && buffer_sized[mask_heard_buffer],
+                       mask_heard_frame};
     end
 
     // CLIENT CONTROLS
