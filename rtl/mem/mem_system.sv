@@ -703,21 +703,29 @@ module mem_system #(
     // released buffer never reaches a FIFO that was flushed behind it.
     logic prev_valid_last, warp_valid_last;
     logic display_valid_last;
+    logic luma_asked, mask_asked;
 
     // A writer restarts in the P_ANSWER clock that hands it the new buffer.
+    // P_HEARD always follows P_ASKED with the same event, so the restart is
+    // decoded a clock early. Each restart register then has a single input
+    // and can be placed beside its channel, far from the sequencer.
     always_ff @(posedge mem_clk or posedge reset_control)
         if (reset_control) begin
             prev_valid_last    <= 1'b0;
             warp_valid_last    <= 1'b0;
             display_valid_last <= 1'b0;
+            luma_asked         <= 1'b0;
+            mask_asked         <= 1'b0;
             luma_restart       <= 1'b0;
             mask_restart       <= 1'b0;
         end else begin
             prev_valid_last    <= prev_valid;
             warp_valid_last    <= warp_valid;
             display_valid_last <= display_valid;
-            luma_restart       <= step == P_HEARD && !claiming && code == EV_LUMA_BEGIN;
-            mask_restart       <= step == P_HEARD && !claiming && code == EV_MASK_BEGIN;
+            luma_asked         <= step == P_ASKED && !claiming && code == EV_LUMA_BEGIN;
+            mask_asked         <= step == P_ASKED && !claiming && code == EV_MASK_BEGIN;
+            luma_restart       <= luma_asked;
+            mask_restart       <= mask_asked;
         end
 
     assign prev_discard    = (prev_valid_last && !prev_valid) || core_down;

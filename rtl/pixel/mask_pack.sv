@@ -112,15 +112,19 @@ module mask_pack (
             ram_read_data <= pair_ram[ram_read_address];
 
     // READ OUT
-    logic [7:0] read_word;
-    logic       read_last;
-    logic       read_pending;
-    logic       read_pending_last;
-    logic [1:0] queued;
-    logic       pop;
-    logic       row_read;
+    logic [7:0]  read_word;
+    logic        read_last;
+    logic        read_pending;
+    logic        read_pending_last;
+    logic [1:0]  queued;
+    logic        pop;
+    logic        row_read;
+    logic        queue_valid;
+    logic [32:0] queue_head;
+    logic [32:0] queue_second;
+    logic        slice_ready;
 
-    assign pop      = mask_valid && mask_ready;
+    assign pop      = queue_valid && slice_ready;
     assign ram_read = rows_ready != 8'd0 && (2'(queued - 2'(pop)) + 2'(read_pending)) < 2'd2;
     assign read_last = read_word == row_words - 8'd1;
     assign row_read  = ram_read && read_last;
@@ -159,38 +163,65 @@ module mask_pack (
     // OUTPUT QUEUE
     // Two entries, so a read can be issued every clock while ready stays high
     // and the outputs still come straight from registers.
-    logic [32:0] queue_second;
 
     always_ff @(posedge clk)
         if (reset || frame_start) begin
-            queued     <= '0;
-            mask_valid <= 1'b0;
-            mask_last  <= 1'b0;
+            queued      <= '0;
+            queue_valid <= 1'b0;
         end else begin
             case ({read_pending, pop})
                 2'b10: begin
                     if (queued == 2'd0)
-                        {mask_last, mask_data} <= {read_pending_last, ram_read_data};
+                        queue_head <= {read_pending_last, ram_read_data};
                     else
                         queue_second <= {read_pending_last, ram_read_data};
-                    queued     <= queued + 2'd1;
-                    mask_valid <= 1'b1;
+                    queued      <= queued + 2'd1;
+                    queue_valid <= 1'b1;
                 end
                 2'b01: begin
-                    {mask_last, mask_data} <= queue_second;
-                    queued     <= queued - 2'd1;
-                    mask_valid <= queued == 2'd2;
+                    queue_head  <= queue_second;
+                    queued      <= queued - 2'd1;
+                    queue_valid <= queued == 2'd2;
                 end
                 2'b11: begin
                     if (queued == 2'd1)
-                        {mask_last, mask_data} <= {read_pending_last, ram_read_data};
+                        queue_head <= {read_pending_last, ram_read_data};
                     else begin
-                        {mask_last, mask_data} <= queue_second;
+                        queue_head   <= queue_second;
                         queue_second <= {read_pending_last, ram_read_data};
                     end
                 end
                 default: ;
             endcase
+        end
+
+    // OUTPUT SLICE
+    // The ready of the frame sequencer is decoded from its entry, row count
+    // and FIFO state, and it used to steer the RAM read and both queue
+    // entries across the die. A skid register takes it instead, so the queue
+    // sees only the slice's registered ready.
+    logic        spare_valid;
+    logic [32:0] spare;
+
+    assign slice_ready = !spare_valid;
+
+    always_ff @(posedge clk)
+        if (reset || frame_start) begin
+            mask_valid  <= 1'b0;
+            mask_last   <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (mask_ready || !mask_valid) begin
+            if (spare_valid) begin
+                {mask_last, mask_data} <= spare;
+                mask_valid             <= 1'b1;
+                spare_valid            <= 1'b0;
+            end else begin
+                {mask_last, mask_data} <= queue_head;
+                mask_valid             <= pop;
+            end
+        end else if (pop) begin
+            spare       <= queue_head;
+            spare_valid <= 1'b1;
         end
 
     // OVERFLOW
