@@ -288,15 +288,20 @@ input faults (``+fault=NAME``), and each must then report a failure.
        no reset, ``miso`` observed before its gate
    * - ``tests/unit/display``, ``display_out``
      - every output word against a reference model for one 1100 x 1125 frame
-       at the reset values and 17 short frames (48 x 40 and 40 x 30), claim
+       at the reset values and 20 short frames (48 x 40 and 40 x 30), claim
        answers late, failed, invalid and repeated, forced all-clear,
-       horizontal and vertical size mismatch, underflow, a slow stream, a
+       horizontal and vertical size mismatch, a claimed buffer written at
+       another size (all-clear, ``REFINED`` 0, no FIFO read, the next frame
+       refined), ``disp_claim_width`` and ``disp_claim_height`` equal to the
+       ``WIDTH`` and ``HEIGHT`` taken at the frame start and held through a
+       write in mid-frame, underflow, a slow stream, a
        display reset and a core reset in mid-frame, an answer in the first
        cycle after reset, TAG and REFINED changes, mask bits outside DE,
        event counts in the core. Verilator only
      - wrong tag, wrong buffer data, no stream restart at a claim, force not
        set, a sync moved by one clock, no display reset, underflow one line
-       late, an early answer, a repeat that is not one
+       late, an early answer, a repeat that is not one, ``sized`` answered 1
+       for the buffer of another size
    * - ``tests/unit/display``, ``tx_phy``
      - 400 words through the PLL, ECLKSYNCB, CLKDIVF and ODDR71B models,
        clock lane 1100011 in every word, words in order, divided clock

@@ -643,6 +643,24 @@ drop of the managers arrives in the core as exactly one pulse.
        burst
      - undecided, never a pass
      - reported as too late to decide, counted as the expected outcome
+   * - claim sizes: a mask frame at 256 x 16, then the settings changed to
+       64 x 24 with no ``LOSS``, and claims at both sizes and at 256 x 24 and
+       64 x 16; a mask frame at 64 x 24; a mask frame begun at 64 x 24 with
+       the settings changed back half a line later
+     - pass
+     - pass: every answer ``ok`` and ``valid`` with the newest frame,
+       ``sized`` only for a claim at the size the buffer was begun with, the
+       display FIFO loaded with the buffer's own size (512 or 192 words)
+       either way, and a sized frame read in full
+   * - a claim before any mask ``BEGIN``, one while buffer 0 is written at
+       the claim's size, and one after its ``END``
+     - pass
+     - pass: the first two answered ``ok``, ``valid`` and ``sized`` 0 with
+       nothing loaded, the third sized with 512 words read
+   * - the claim sizes run on a copy of the memory system whose answer is
+       always sized
+     - fail
+     - fails on the claim at 64 x 24 of the frame begun at 256 x 16
 
 The suite takes its SDRAM model from ``sim/sdram_model.sv`` and fails while
 that file is missing. The results above hold both with that model, which

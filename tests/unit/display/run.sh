@@ -47,7 +47,7 @@ suite() {
     done
 }
 
-suite display_out tb_display_out "tag claim align all_clear timing reset underflow late_answer repeat" \
+suite display_out tb_display_out "tag claim align all_clear timing reset underflow late_answer repeat sized" \
     "$here/tb_display_out.sv" "$root/rtl/display_out.sv" "$root/rtl/display_event_sync.sv" \
     "$root/rtl/lib/cdc_word.sv" "$root/rtl/lib/bit_sync.sv" "$root/rtl/lib/async_fifo.sv"
 

@@ -37,7 +37,8 @@ module tb_display_out;
 
     // DUT
     logic        disp_claim, disp_flush;
-    logic        claim_done = 0, claim_ok = 0, claim_valid = 0;
+    logic [10:0] claim_width, claim_height;
+    logic        claim_done = 0, claim_ok = 0, claim_valid = 0, claim_sized = 0;
     logic        spurious_done = 0;
     logic [7:0]  claim_frame = 0;
     logic        rd_valid, rd_ready;
@@ -55,9 +56,11 @@ module tb_display_out;
         .force_all_clear (reg_force), .width (reg_width), .height (reg_height),
         .core_underflow (core_underflow), .core_repeat (core_repeat), .core_refined (core_refined),
         .disp_clk (disp_clk), .disp_reset (disp_reset),
-        .disp_claim (disp_claim), .disp_flush (disp_flush),
+        .disp_claim (disp_claim), .disp_claim_width (claim_width), .disp_claim_height (claim_height),
+        .disp_flush (disp_flush),
         .disp_claim_done (claim_done || spurious_done), .disp_claim_ok (claim_ok || spurious_done),
-        .disp_claim_valid (claim_valid || spurious_done), .disp_claim_frame (claim_frame),
+        .disp_claim_valid (claim_valid || spurious_done), .disp_claim_sized (claim_sized || spurious_done),
+        .disp_claim_frame (claim_frame),
         .disp_rd_valid (rd_valid), .disp_rd_ready (rd_ready), .disp_rd_data (rd_data),
         .disp_underflow (disp_underflow),
         .tx_word (tx_word)
@@ -78,7 +81,9 @@ module tb_display_out;
 
     // SCENARIO PER CLAIM
     // Each claim takes the next row of the table. A starve count stops the
-    // stream after that many words, and slow spaces the words out.
+    // stream after that many words, and slow spaces the words out. A buffer
+    // is written at WIDTH and HEIGHT as they stand at its claim, unless the
+    // row gives a written size of its own.
     localparam int CLAIMS = 64;
     int  sc_delay [CLAIMS];
     bit  sc_ok [CLAIMS];
@@ -87,7 +92,10 @@ module tb_display_out;
     int  sc_starve [CLAIMS];
     int  sc_slow [CLAIMS];
     int  claims = 0;
+    int  other_size_claim = -1;
     int  sc_words [CLAIMS];   // frame size at the claim
+    int  sc_written_width [CLAIMS];
+    int  sc_written_height [CLAIMS];
 
     function automatic logic [3:0] pixel(input int frame, input int index);
         return 4'((index + 3 * frame + index / 61) & 15);
@@ -101,15 +109,24 @@ module tb_display_out;
     endfunction
 
     // MEMORY SIDE: ANSWER
+    // The answer is sized when the buffer's written size equals the size
+    // that the claim carries.
     int answer_countdown = -1;
     int answer_claim = 0;
+    bit answer_sized = 0;
     always @(posedge disp_clk) begin
         claim_done <= 1'b0;
         if (disp_claim && !disp_reset) begin
+            int written_width, written_height;
             answer_claim = claims;
             // The stimulus may change the frame size a few clocks after a
             // claim, before the stream sees it, so the size is taken here.
             sc_words[claims] = words_per_frame;
+            written_width = sc_written_width[claims] >= 0 ? sc_written_width[claims] : int'(reg_width);
+            written_height = sc_written_height[claims] >= 0 ? sc_written_height[claims] : int'(reg_height);
+            answer_sized = written_width == int'(claim_width) && written_height == int'(claim_height);
+            if (fault == "sized" && sc_written_width[claims] >= 0)
+                answer_sized = 1;
             answer_countdown = (fault == "late_answer" && claims == 11) ? 25 : sc_delay[claims];
             claims++;
         end else if (answer_countdown > 0) begin
@@ -119,6 +136,7 @@ module tb_display_out;
             claim_done  <= 1'b1;
             claim_ok    <= sc_ok[answer_claim];
             claim_valid <= sc_valid[answer_claim];
+            claim_sized <= answer_sized;
             claim_frame <= 8'(sc_frame[answer_claim] + ((fault == "tag" && answer_claim == 6) ? 1 : 0)
                                                      + ((fault == "repeat" && answer_claim == 16) ? 1 : 0));
         end
@@ -149,7 +167,7 @@ module tb_display_out;
             if (!(fault == "align" && stream_claim == 4))
                 stream_position = 0;
             stream_limit = sc_ok[stream_claim] ? (sc_starve[stream_claim] >= 0 ? sc_starve[stream_claim]
-                                                                                : sc_words[stream_claim]) : 0;
+                                                                                : fetch_words(stream_claim)) : 0;
             if (fault == "underflow" && sc_starve[stream_claim] >= 0)
                 stream_limit = stream_limit + 8;
             stream_gap = 0;
@@ -166,6 +184,13 @@ module tb_display_out;
         end
     end
 
+    // A buffer of another size is fetched with its own size.
+    function automatic int fetch_words(input int claim_index);
+        if (sc_written_width[claim_index] >= 0)
+            return sc_written_width[claim_index] / 8 * sc_written_height[claim_index];
+        return sc_words[claim_index];
+    endfunction
+
     // REFERENCE MODEL
     // Runs in the timebase of disp_claim. The output word lags it by two clocks.
     bit          aligned = 0;
@@ -173,7 +198,7 @@ module tb_display_out;
     int          p_h_total, p_h_active, p_h_sync_start, p_h_sync_end;
     int          p_v_total, p_v_active, p_v_sync_start, p_v_sync_end;
     bit          p_force, p_match;
-    int          p_width;
+    int          p_width, p_height;
     int          ref_claim = -1;
     bit          frame_refined_ref = 0;
     int          frame_tag_ref = 0;
@@ -194,9 +219,19 @@ module tb_display_out;
     int          tag_changes_off_frame = 0;
     int          masks_outside_de = 0;
     logic [13:0] tx_last = '0;
+    int          reads_in_clear_frames = 0;
+    int          reads_of_claim [CLAIMS];
+    int          claim_size_errors = 0;
+    int          claim_size_moves = 0;      // clocks of this frame with another claim size
+    logic [10:0] claim_width_taken, claim_height_taken;
 
     function automatic bit answer_in_time(input int claim_index);
         return sc_delay[claim_index] + 4 < (p_v_total - p_v_active) * p_h_total;
+    endfunction
+
+    function automatic bit written_at_frame_size(input int claim_index);
+        return (sc_written_width[claim_index] < 0 || sc_written_width[claim_index] == p_width)
+            && (sc_written_height[claim_index] < 0 || sc_written_height[claim_index] == p_height);
     endfunction
 
     task automatic apply_registers();
@@ -206,6 +241,7 @@ module tb_display_out;
         p_v_sync_start = reg_v_sync_start; p_v_sync_end = reg_v_sync_end;
         p_force = reg_force || (fault == "all_clear" && ref_claim == 6);
         p_width = reg_width;
+        p_height = reg_height;
         p_match = (2 * p_h_active == int'(reg_width)) && (p_v_active == int'(reg_height));
         if (fault == "timing" && ref_claim == 8)
             p_h_sync_start = p_h_sync_start + 1;
@@ -218,7 +254,8 @@ module tb_display_out;
         if (frame_refined_ref) refined_frames++;
         apply_registers();
         ref_claim++;
-        read_ref = sc_ok[ref_claim] && sc_valid[ref_claim] && !p_force && p_match && answer_in_time(ref_claim);
+        read_ref = sc_ok[ref_claim] && sc_valid[ref_claim] && written_at_frame_size(ref_claim) && !p_force && p_match
+                && answer_in_time(ref_claim);
         frame_refined_ref = read_ref && sc_starve[ref_claim] < 0;
         frame_tag_ref = (sc_ok[ref_claim] && answer_in_time(ref_claim)) ? sc_frame[ref_claim] % 4 : 0;
         starve_line = (read_ref && sc_starve[ref_claim] >= 0) ? sc_starve[ref_claim] / (p_h_active / 4) : -1;
@@ -259,6 +296,7 @@ module tb_display_out;
             aligned = 0;
             expected_valid[0] = 0;
             expected_valid[1] = 0;
+            claim_size_moves = 0;
         end else begin
             // compare the output word with the reference two clocks back
             if (expected_valid[1]) begin
@@ -305,6 +343,31 @@ module tb_display_out;
                     if (mismatches <= 10)
                         $display("FAIL claim %b, expected %b at line %0d clock %0d", disp_claim, claim_expected, rv, rh);
                 end
+            end
+
+            // The claim size is applied with the other registers, which is up
+            // to two clocks ahead of the claim pulse.
+            if (claim_expected) begin
+                if (claim_width !== 11'(p_width) || claim_height !== 11'(p_height)) begin
+                    claim_size_errors++;
+                    $display("FAIL claim carries %0d x %0d, the frame start took %0d x %0d at %0t",
+                             claim_width, claim_height, p_width, p_height, $realtime);
+                end
+                if (claim_size_moves > 2) begin
+                    claim_size_errors++;
+                    $display("FAIL claim size left %0d x %0d for %0d clocks of the frame before %0t",
+                             claim_width_taken, claim_height_taken, claim_size_moves, $realtime);
+                end
+                claim_width_taken = claim_width;
+                claim_height_taken = claim_height;
+                claim_size_moves = 0;
+            end else if (aligned && (claim_width !== claim_width_taken || claim_height !== claim_height_taken)) begin
+                claim_size_moves++;
+            end
+            if (aligned && rd_ready) begin
+                reads_of_claim[ref_claim]++;
+                if (!read_ref)
+                    reads_in_clear_frames++;
             end
 
             expected_pipe[1] = expected_pipe[0];
@@ -357,12 +420,21 @@ module tb_display_out;
         sc_frame[index] = frame;
         sc_starve[index] = starve;
         sc_slow[index] = slow;
+        sc_written_width[index] = -1;
+        sc_written_height[index] = -1;
+    endtask
+
+    task automatic written_size(input int index, input int width, input int height);
+        sc_written_width[index] = width;
+        sc_written_height[index] = height;
     endtask
 
     initial begin
         void'($value$plusargs("fault=%s", fault));
-        for (int i = 0; i < CLAIMS; i++)
+        for (int i = 0; i < CLAIMS; i++) begin
             scenario(i, 20, 1, 1, i, -1, 0);
+            reads_of_claim[i] = 0;
+        end
         words_per_frame = 960 / 4 * 1080;
 
         // Claim 0 and 1 run at the reset timing (full 1080p frames).
@@ -428,6 +500,32 @@ module tb_display_out;
         wait_claims(1);
         set_short_timing(40, 16, 30, 8);
         wait_claims(3);
+
+        // BUFFER OF ANOTHER SIZE
+        // The answer is ok and valid but not sized, while the timing agrees
+        // with WIDTH and HEIGHT. WIDTH and HEIGHT are written in the middle
+        // of that frame and set back before its end.
+        other_size_claim = claims;
+        scenario(other_size_claim, 25, 1, 1, 22, -1, 0);
+        written_size(other_size_claim, 64, 16);
+        scenario(other_size_claim + 1, 25, 1, 1, 23, -1, 0);
+        wait_claims(1);
+        repeat (300) @(posedge disp_clk);
+        reg_width = 11'd48;
+        reg_height = 11'd12;
+        repeat (300) @(posedge disp_clk);
+        check("claim width held through the frame", 64'(claim_width), 64'd32);
+        check("claim height held through the frame", 64'(claim_height), 64'd8);
+        reg_width = 11'd32;
+        reg_height = 11'd8;
+        wait_claims(1);
+        repeat (5) @(posedge disp_clk);
+        check("frame of another size sent with REFINED 0 and its TAG", 64'(tx_word[13:11]), 64'b0_10);
+        check("frame of another size read nothing", 64'(reads_of_claim[other_size_claim]), 64'd0);
+        wait_claims(1);
+        repeat (5) @(posedge disp_clk);
+        check("next sized frame sent with REFINED 1 and its TAG", 64'(tx_word[13:11]), 64'b1_11);
+        check("next sized frame read its buffer", 64'(reads_of_claim[other_size_claim + 1]), 64'd32);
         repeat (10) @(posedge disp_clk);
 
         check("reference matches the output", 64'(mismatches), 64'd0);
@@ -438,6 +536,8 @@ module tb_display_out;
         check("repeat pulses", 64'(core_repeat_pulses), 64'(repeats_expected));
         check("TAG and REFINED change only at the first blanking clock", 64'(tag_changes_off_frame), 64'd0);
         check("masks are 0 outside DE", 64'(masks_outside_de), 64'd0);
+        check("no FIFO read in a frame that reads nothing", 64'(reads_in_clear_frames), 64'd0);
+        check("claims carry the size taken at their frame start", 64'(claim_size_errors), 64'd0);
         check("REFINED status reaches the core", 64'(core_refined), 64'(trailer_refined_ref));
         $display("fault %s, %0d frames checked, %0d refined", fault, frames_checked, refined_frames);
         $display("%0d passed, %0d failed", passed, failed);

@@ -71,7 +71,7 @@ simulate() {
         timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
             --top-module tb_mem_system -Mdir "$obj" "$@" \
             "${bench[@]}" "$sdram_model" "$frame_buffers" "${rtl[@]}" "$top" "$ctrl" "${cells[@]}" &&
-        timeout 600 "$obj/Vtb_mem_system"
+        timeout 600 "$obj/Vtb_mem_system" ${plusargs:-}
     } >"$log" 2>&1
     record "$name" "$expect" "$log"
 }
@@ -110,11 +110,21 @@ else
     echo "FAILED  late_change (see $log)"
 fi
 
+# CLAIM SIZES
+# A claim is sized only if its buffer was written at the claim's WIDTH and
+# HEIGHT, whatever the settings are when it is claimed, and never when the
+# claim finds no complete buffer.
+for claim_case in claim_sizes claim_without_buffer; do
+    bench_run "$build/$claim_case.log" +"$claim_case"
+    record "$claim_case" pass "$build/$claim_case.log"
+done
+
 # BAD INPUTS
 # A read latency one clock late must corrupt the data, a sequencer with a
 # short precharge wait must be caught by the command rules, a crossing that
 # loses the mask manager's writer drops must be caught by the counts, and
 # write FIFOs that keep a row cut short by a loss must corrupt the next frame.
+# A claim answer that is always sized must fail the claim sizes.
 simulate late_capture fail "$repo/rtl/mem/sdram_ctrl.sv" "$system" -GREAD_LATENCY=6
 
 sed 's/localparam int T_RP  = 3;/localparam int T_RP  = 2;/' "$repo/rtl/mem/sdram_ctrl.sv" >"$build/bad_ctrl.sv"
@@ -139,6 +149,14 @@ if cmp -s "$system" "$build/no_flush_system.sv"; then
     record cut_row_kept pass "$build/cut_row_kept.log"
 else
     simulate cut_row_kept fail "$repo/rtl/mem/sdram_ctrl.sv" "$build/no_flush_system.sv"
+fi
+
+sed "s/buffer_sized\[mask_heard_buffer\]/1'b1/" "$system" >"$build/sized_system.sv"
+if cmp -s "$system" "$build/sized_system.sv"; then
+    echo "FAIL fault not planted" >"$build/always_sized.log"
+    record always_sized pass "$build/always_sized.log"
+else
+    plusargs=+claim_sizes simulate always_sized fail "$repo/rtl/mem/sdram_ctrl.sv" "$build/sized_system.sv"
 fi
 
 echo "$passed passed, $failed failed"

@@ -15,6 +15,12 @@ module tb_mem_system #(
     int frame_width = 1920, frame_height = 16;
     int display_width_setting = 1920, display_height_setting = 16;
 
+    // The display takes WIDTH and HEIGHT through a crossing of its own. A
+    // case can set them apart from the memory system's, as when one crossing
+    // runs ahead of the other.
+    bit display_own_size = 0;
+    int display_own_width = 0, display_own_height = 0;
+
     // CLOCKS
     // The display runs 0.5% fast, so its reads walk across every phase of
     // the input traffic within a few frames.
@@ -49,7 +55,8 @@ module tb_mem_system #(
     logic [7:0]  answer_frame;
     logic        mem_ready;
     logic        skip_pulse, writer_drop_pulse, mask_complete_pulse;
-    logic        disp_claim = 0, disp_claim_done, disp_claim_ok, disp_claim_valid;
+    logic        disp_claim = 0, disp_claim_done, disp_claim_ok, disp_claim_valid, disp_claim_sized;
+    logic [10:0] disp_claim_width = 0, disp_claim_height = 0;
     logic [7:0]  disp_claim_frame;
     logic        disp_rd_valid, disp_rd_ready = 0;
     logic [31:0] disp_rd_data;
@@ -80,7 +87,8 @@ module tb_mem_system #(
         .skip_pulse, .writer_drop_pulse, .mask_complete_pulse,
         .mem_clk, .mem_clk_shifted, .mem_reset,
         .disp_clk, .disp_reset,
-        .disp_claim, .disp_claim_done, .disp_claim_ok, .disp_claim_valid, .disp_claim_frame,
+        .disp_claim, .disp_claim_width, .disp_claim_height,
+        .disp_claim_done, .disp_claim_ok, .disp_claim_valid, .disp_claim_sized, .disp_claim_frame,
         .disp_rd_valid, .disp_rd_ready, .disp_rd_data, .disp_underflow(1'b0),
         .lsd_clk, .lsd_cke, .lsd_cs_n, .lsd_ras_n, .lsd_cas_n, .lsd_we_n, .lsd_ba, .lsd_a,
         .lsd_dqm, .lsd_dq,
@@ -163,6 +171,10 @@ module tb_mem_system #(
         return {8'(frame), 8'(row), 16'(index)} ^ 32'h00C3_0000;
     endfunction
 
+    // Size at each mask BEGIN, by frame number
+    int mask_width_of [int];
+    int mask_height_of [int];
+
     // EVENTS
     // The testbench drives and samples at the falling edge only. A transfer
     // whose valid and ready are both seen there happens at the next rising
@@ -194,6 +206,10 @@ module tb_mem_system #(
             ok = answer_ok;
             if (answer_frame != 8'(frame) && answer_ok)
                 fail($sformatf("answer to event %0d names frame %0d", code, answer_frame));
+            if (code == 5 && ok) begin
+                mask_width_of[frame & 255] = frame_width;
+                mask_height_of[frame & 255] = frame_height;
+            end
         end
     endtask
 
@@ -318,11 +334,21 @@ module tb_mem_system #(
 
     // DISPLAY
     // 1100 clocks a line, one mask word every four active clocks. Each frame
-    // takes its size from the display registers at its frame start, and it
-    // reads nothing unless that size matches WIDTH and HEIGHT.
+    // takes its size from the display registers and WIDTH and HEIGHT at its
+    // frame start, and claims with that WIDTH and HEIGHT. It reads nothing
+    // unless its size matches WIDTH and HEIGHT and the answer is sized.
     int  disp_line = 0, disp_clock = 0;
     int  display_width = 1920, display_height = 16;
     bit  display_match = 1;
+    int  taken_width, taken_height;
+    int  claim_answers = 0;
+    int  heard_claim = 0;       // display_claims at the last answer
+    bit  heard_ok, heard_valid, heard_sized;
+    int  heard_frame;
+    int  heard_checked = 0;     // display_checked at the last answer
+    int  fetched_words = 0;     // display FIFO words since the last restart
+    int  fetched_at_claim = 0;
+    int  checked_at_claim = 0;
     bit  shown = 0;
     int  shown_frame = 0;
     int  claim_wait = -1;
@@ -343,6 +369,11 @@ module tb_mem_system #(
             disp_clock <= 0;
             shown <= 0;
             claim_wait <= -1;
+            // the first frame after reset claims at once, with the size as it stands
+            taken_width = display_own_size ? display_own_width : frame_width;
+            taken_height = display_own_size ? display_own_height : frame_height;
+            disp_claim_width <= 11'(taken_width);
+            disp_claim_height <= 11'(taken_height);
         end else begin
             if (memory_lost) begin
                 shown <= 0;
@@ -352,9 +383,13 @@ module tb_mem_system #(
                 disp_clock <= 0;
                 next_line = (disp_line == display_height + BLANK_LINES - 1) ? 0 : disp_line + 1;
                 if (next_line == display_height) begin
+                    taken_width = display_own_size ? display_own_width : frame_width;
+                    taken_height = display_own_size ? display_own_height : frame_height;
                     display_width <= display_width_setting;
                     display_height <= display_height_setting;
-                    display_match <= display_width_setting == frame_width && display_height_setting == frame_height;
+                    display_match <= display_width_setting == taken_width && display_height_setting == taken_height;
+                    disp_claim_width <= 11'(taken_width);
+                    disp_claim_height <= 11'(taken_height);
                     disp_line <= display_height_setting;
                 end else
                     disp_line <= next_line;
@@ -366,13 +401,29 @@ module tb_mem_system #(
                 claim_wait <= 0;
                 shown <= 0;
                 display_claims++;
+                fetched_at_claim = fetched_words;
+                checked_at_claim = display_checked;
             end else if (claim_wait >= 0) begin
                 claim_wait <= claim_wait + 1;
                 if (disp_claim_done) begin
                     claim_wait <= -1;
-                    shown <= disp_claim_ok && disp_claim_valid && display_match;
+                    shown <= disp_claim_ok && disp_claim_valid && disp_claim_sized && display_match;
                     shown_frame <= disp_claim_frame;
                     if (disp_claim_ok) display_frames++;
+                    claim_answers++;
+                    heard_claim = display_claims;
+                    heard_ok = disp_claim_ok;
+                    heard_valid = disp_claim_valid;
+                    heard_sized = disp_claim_sized;
+                    heard_frame = int'(disp_claim_frame);
+                    heard_checked = display_checked;
+                    if (disp_claim_ok && !mask_width_of.exists(heard_frame))
+                        fail($sformatf("claim answered with frame %0d, which no mask BEGIN started", heard_frame));
+                    else if (disp_claim_ok && disp_claim_sized !== (mask_width_of[heard_frame] / 8 == taken_width / 8
+                                                                    && mask_height_of[heard_frame] == taken_height))
+                        fail($sformatf("claim of %0d x %0d answered sized %b with frame %0d, begun at %0d x %0d",
+                                       taken_width, taken_height, disp_claim_sized, heard_frame,
+                                       mask_width_of[heard_frame], mask_height_of[heard_frame]));
                 end else if (claim_wait > 64) begin
                     fail("claim not answered within 64 display clocks");
                     claim_wait <= -1;
@@ -408,6 +459,12 @@ module tb_mem_system #(
             end
         end
     end
+
+    always @(posedge mem_clk)
+        if (dut.display_restart)
+            fetched_words = 0;
+        else if (dut.display_push_valid && dut.display_fifo_ready)
+            fetched_words++;
 
     // MANAGER PULSES
     // Every skip and writer drop of the buffer managers must reach the core
@@ -839,6 +896,121 @@ module tb_mem_system #(
                  luma_rules.longest_refresh_gap, mask_rules.longest_refresh_gap);
     endtask
 
+    // CLAIM SIZES
+    // Sizes A and B differ in both the row length and the row count. The
+    // display timing follows each claim's size, so a sized answer is read in
+    // full, and the FIFO is loaded with the buffer's written size either way.
+    localparam int SIZE_A_WIDTH = 256, SIZE_A_HEIGHT = 16;
+    localparam int SIZE_B_WIDTH = 64,  SIZE_B_HEIGHT = 24;
+
+    task automatic claim_with(input int width, input int height, input bit ok, input int frame, input bit sized);
+        int first, written, waited;
+        string name;
+        name = $sformatf("claim of %0d x %0d", width, height);
+        display_own_size = 1;
+        display_own_width = width;
+        display_own_height = height;
+        display_width_setting = width;
+        display_height_setting = height;
+
+        // the first answer to a claim made at this size
+        first = display_claims;
+        waited = 0;
+        while (!(claim_answers > 0 && heard_claim > first && taken_width == width && taken_height == height)
+               && waited < 4 * (SIZE_B_HEIGHT + BLANK_LINES) * LINE_TIME) begin
+            @(negedge core_clk);
+            waited++;
+        end
+        if (heard_claim <= first) begin
+            fail($sformatf("%s not answered", name));
+            return;
+        end
+        if (heard_ok !== ok || heard_valid !== ok || (ok && heard_frame != frame) || heard_sized !== sized)
+            fail($sformatf("%s answered ok %b valid %b sized %b frame %0d, expected ok %b valid %b sized %b frame %0d",
+                           name, heard_ok, heard_valid, heard_sized, heard_frame, ok, ok, sized, frame));
+
+        // the rest of the display frame
+        while (display_claims == heard_claim) @(negedge core_clk);
+        written = ok ? mask_width_of[frame] / 8 * mask_height_of[frame] : 0;
+        if (fetched_at_claim != written)
+            fail($sformatf("%s loaded %0d words into the display FIFO, the buffer has %0d", name, fetched_at_claim,
+                           written));
+        if (checked_at_claim - heard_checked != (sized ? written : 0))
+            fail($sformatf("%s: %0d words read and checked, expected %0d", name, checked_at_claim - heard_checked,
+                           sized ? written : 0));
+        $display("%s: ok %b valid %b sized %b frame %0d, %0d words loaded, %0d read", name, heard_ok, heard_valid,
+                 heard_sized, heard_frame, fetched_at_claim, checked_at_claim - heard_checked);
+    endtask
+
+    task automatic mask_frame(input int frame);
+        bit ok;
+        ask(5, frame, ok);                       // MASK_BEGIN
+        if (!ok) fail("no mask buffer");
+        write_rows(0, frame, 0);
+        send_event(6, frame, 1);                 // MASK_END
+    endtask
+
+    task automatic claim_sizes();
+        bit ok;
+
+        // BUFFER AT A
+        mask_frame(1);
+        claim_with(SIZE_A_WIDTH, SIZE_A_HEIGHT, 1, 1, 1);
+
+        // SETTINGS B, NO LOSS
+        frame_width = SIZE_B_WIDTH;
+        frame_height = SIZE_B_HEIGHT;
+        claim_with(SIZE_B_WIDTH, SIZE_B_HEIGHT, 1, 1, 0);
+        claim_with(SIZE_A_WIDTH, SIZE_B_HEIGHT, 1, 1, 0);
+        claim_with(SIZE_B_WIDTH, SIZE_A_HEIGHT, 1, 1, 0);
+        claim_with(SIZE_A_WIDTH, SIZE_A_HEIGHT, 1, 1, 1);
+
+        // BUFFER AT B
+        mask_frame(2);
+        claim_with(SIZE_B_WIDTH, SIZE_B_HEIGHT, 1, 2, 1);
+        claim_with(SIZE_A_WIDTH, SIZE_A_HEIGHT, 1, 2, 0);
+
+        // SETTINGS A WHILE A FRAME BEGUN AT B IS WRITTEN
+        ask(5, 3, ok);                           // MASK_BEGIN
+        if (!ok) fail("no mask buffer");
+        fork
+            write_rows(0, 3, 0);
+            begin
+                repeat (LINE_TIME / 2) @(negedge core_clk);
+                frame_width = SIZE_A_WIDTH;
+                frame_height = SIZE_A_HEIGHT;
+            end
+        join
+        send_event(6, 3, 1);                     // MASK_END
+        claim_with(SIZE_B_WIDTH, SIZE_B_HEIGHT, 1, 3, 1);
+        claim_with(SIZE_A_WIDTH, SIZE_A_HEIGHT, 1, 3, 0);
+
+        summing_up = 1;
+        errors += luma_rules.errors + mask_rules.errors;
+        errors += luma_chip.final_check() + mask_chip.final_check();
+        if (display_mismatches > 0)
+            fail($sformatf("%0d display words differ from the claimed mask", display_mismatches));
+    endtask
+
+    // A claim that finds no complete buffer is never sized, even while the
+    // buffer being written has the claim's size.
+    task automatic claim_without_buffer();
+        bit ok;
+        claim_with(SIZE_A_WIDTH, SIZE_A_HEIGHT, 0, 0, 0);
+        ask(5, 1, ok);                           // MASK_BEGIN
+        if (!ok) fail("no mask buffer");
+        fork
+            write_rows(0, 1, 0);
+            claim_with(SIZE_A_WIDTH, SIZE_A_HEIGHT, 0, 0, 0);
+        join
+        send_event(6, 1, 1);                     // MASK_END
+        claim_with(SIZE_A_WIDTH, SIZE_A_HEIGHT, 1, 1, 1);
+
+        summing_up = 1;
+        errors += luma_rules.errors + mask_rules.errors;
+        errors += luma_chip.final_check() + mask_chip.final_check();
+    endtask
+
     // SEQUENCE
     initial begin
         if ($value$plusargs("change=%s", change_kind)) begin
@@ -855,6 +1027,14 @@ module tb_mem_system #(
             display_width = frame_width;
             display_height = frame_height;
         end
+        if ($test$plusargs("claim_sizes") || $test$plusargs("claim_without_buffer")) begin
+            frame_width = SIZE_A_WIDTH;
+            frame_height = SIZE_A_HEIGHT;
+            display_width_setting = frame_width;
+            display_height_setting = frame_height;
+            display_width = frame_width;
+            display_height = frame_height;
+        end
         #100;
         @(posedge mem_clk) mem_reset <= 0;
         @(posedge core_clk) core_reset <= 0;
@@ -863,7 +1043,11 @@ module tb_mem_system #(
         wait (mem_ready);
         $display("memories ready at %0t", $time);
 
-        if (change_kind == "")
+        if ($test$plusargs("claim_sizes"))
+            claim_sizes();
+        else if ($test$plusargs("claim_without_buffer"))
+            claim_without_buffer();
+        else if (change_kind == "")
             traffic_and_reset();
         else
             size_change();
