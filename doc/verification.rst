@@ -346,6 +346,23 @@ Tests
        of the ``RELOCK`` goes out as its claimed mask or all-clear with
        ``REFINED`` 0 after a clean prefix
      - Register map (``RELOCK``), SDRAM channels
+   * - ``relock_claim_race``
+     - 256 x 16 frames of 40 lines on 160-clock lines with refined masks
+       going out, then ``WIDTH`` 64, ``HEIGHT`` 40, ``LINE_TIME`` 121 and the
+       display timing of the new size (128 x 50 clocks). ``RELOCK`` ends 0.28,
+       0.40 or 0.52 us after the CRC word of a frame's last line, and a
+       display reset one display frame earlier starts a display frame 0.15,
+       0.26 or 0.37 us after the transfer, all nine pairs in turn. The input
+       then changes to 64 x 40 frames, and a second ``RELOCK`` goes back
+       before the next pair
+     - every display frame claimed from the new display timing until the
+       second mask after the ``RELOCK`` completes is all-clear with
+       ``REFINED`` 0, and
+       every refined frame equals the model mask of its own size. The test
+       cannot decide, and fails, unless both delays fell inside 0.25 to 0.55
+       and 0.12 to 0.40 us and the newest mask at the placed start was a
+       valid mask of the old size
+     - All-clear rules, Frame buffers (``LOSS`` and ``CLAIM``)
 
 ``tests/top/run_icarus_x.sh`` runs ``brachiopod_core`` in Icarus for 40 us
 after every domain has left reset, with all locks high and the lanes sending

@@ -165,21 +165,30 @@ module link_tx_model #(
 
     // LINE FORMAT
     // The parameters give the format at time 0. A bench can narrow the
-    // lines with set_format before the first word.
+    // lines with set_format and change the frame with set_lines before the
+    // first word, or later between two frames (clock and line both 0).
     int width = WIDTH;
     int h_total = H_TOTAL;
     int active_clocks = WIDTH / 2;
+    int height = HEIGHT;
+    int v_total = V_TOTAL;
 
     function automatic void check_format();
-        if (h_total < active_clocks + 18 || V_TOTAL < HEIGHT + 24 || width % 64 != 0 || HEIGHT % 8 != 0)
+        if (h_total < active_clocks + 18 || v_total < height + 24 || width % 64 != 0 || height % 8 != 0)
             $fatal(1, "link_tx_model: frame %0dx%0d in %0dx%0d breaks the link format",
-                   width, HEIGHT, h_total, V_TOTAL);
+                   width, height, h_total, v_total);
     endfunction
 
     task automatic set_format(input int new_width, input int new_h_total);
         width = new_width;
         h_total = new_h_total;
         active_clocks = new_width / 2;
+        check_format();
+    endtask
+
+    task automatic set_lines(input int new_height, input int new_v_total);
+        height = new_height;
+        v_total = new_v_total;
         check_format();
     endtask
 
@@ -251,7 +260,7 @@ module link_tx_model #(
     // BLANKING HOLD
     // While hold is set, the transmitter repeats line hold_line, which must
     // be a blanking line without block records. The link stays trained,
-    // and the next frame start comes V_TOTAL - hold_line lines after the
+    // and the next frame start comes v_total - hold_line lines after the
     // release.
     bit hold = 1'b0;
     int hold_line = HEIGHT;
@@ -278,7 +287,7 @@ module link_tx_model #(
         if (clock < line_data_clocks) begin
             if (clock == 0)
                 crc = 16'hFFFF;
-            clean = data_word(frame, line, clock, width, HEIGHT, V_TOTAL);
+            clean = data_word(frame, line, clock, width, height, v_total);
             crc = crc16_word(crc, clean);
         end else if (clock == line_data_clocks) begin
             clean = crc_word(crc);
@@ -314,7 +323,7 @@ module link_tx_model #(
             line_number++;
             if (!(hold && line == hold_line))
                 line++;
-            if (line == V_TOTAL) begin
+            if (line == v_total) begin
                 line = 0;
                 frame++;
             end

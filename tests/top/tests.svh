@@ -1605,6 +1605,7 @@
     endtask
 
     `include "tests_resize.svh"
+    `include "tests_claim.svh"
 
     // DISPATCH
     task automatic run_test(input string name);
@@ -1630,6 +1631,7 @@
             "write_fifo_overflow": test_write_fifo_overflow();
             "rows_queued_at_ready": test_rows_queued_at_ready();
             "loss_cuts_last_burst": test_loss_cuts_last_burst();
+            "relock_claim_race": test_relock_claim_race();
             default: check(0, $sformatf("unknown test '%s'", name));
         endcase
     endtask
