@@ -288,3 +288,110 @@ drawn by `scripts/placement_png.py` from its `routed.json`. The error path
 (red) fills the middle, the vote (blue) the bottom, the warp (violet) the
 top left, and the memory system (green) sits along the top and at the
 right beside the SDRAM banks.
+
+## Run 11: claim size check, seeds 1 to 4
+
+Netlist of 616e362 (`make -f flow/flow.mk seeds SEEDS="1 2 3 4"` on a
+snapshot of that commit). The display now sends its frame size with every
+claim and the mask channel answers whether the claimed buffer was written at
+that size. No timing change was made.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 90.00 | 88.40 | 83.68 | 91.44 | 92.42 |
+| mem_clk | 133.35 | 126.06 | 144.22 | 124.70 | 132.43 |
+| rx_sclk | 74.25 | 133.32 | 132.78 | 131.44 | 135.30 |
+| disp_clk | 74.25 | 110.79 | 105.33 | 119.56 | 113.15 |
+
+No seed meets every clock. On seeds 1 and 2 the worst memory-clock path is
+again a memory reset copy routed across the die to an SDRAM I/O register:
+
+    Info:    routing  7.44  7.83 Net core.memories.reset_mask (110,20) -> (0,89)
+    Info:    routing  6.44  6.83 Net core.memories.reset_luma (107,51) -> (4,0)
+
+Each channel's reset copy drives both its channel's logic and the
+set/reset inputs of its 56 pin registers and 32 output-enable registers,
+which are spread over the banks of the SDRAM pins, so wherever the placer
+puts the copy one end is far away. Seeds 3
+and 4 miss on channel paths (warp push into its FIFO, 124.70; refined writer
+pop, 132.43) that run 10 met, and the core clock misses on seeds 1 and 2
+from the pixel path's frame height and the sequencer's entry decode.
+
+Fix: the pin registers of each SDRAM take their reset from five copies of
+their own (command and address pins, and one per byte lane), so each copy
+sits beside its group and the channel's copy drives only the channel.
+
+## Run 12: pin reset copies, seeds 1 to 4
+
+Netlist of 17d7deb, the netlist of run 11 with the pin reset copies.
+Synthesis keeps 28 local reset registers (18 before).
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 90.00 | 95.08 | 99.57 | 103.03 | 90.06 |
+| mem_clk | 133.35 | 151.88 | 138.95 | 145.07 | 134.70 |
+| rx_sclk | 74.25 | 129.38 | 133.53 | 126.07 | 126.45 |
+| disp_clk | 74.25 | 109.75 | 106.02 | 113.47 | 111.91 |
+
+    Info: 	          TRELLIS_FF:   32769/  83640    39%
+    Info: 	        TRELLIS_COMB:   39243/  83640    46%
+    Info: 	              DP16KD:     151/    208    72%
+
+Every seed meets every clock, and the crossing check
+(`scripts/check_crossings.py` with the route log) passes on all four. No
+reset net is on a worst path any more. The worst memory-clock paths start at
+`core_down` and `mask_restart` and end in FIFO control (6.58 ns on seed 1, of
+which 5.47 ns routing). The core clock is the tight one: seed 4 keeps 0.07%
+on a path from the sequencer's entry register into the back end's row-ready
+flags, and seed 1 keeps 5.6% on a path from the error path's frame height
+into the previous-row fill flags, both about three quarters routing.
+
+    Info:    routing  3.34  3.73 Net core.sequencer.entry[30] (20,24) -> (88,20)
+    Info:    routing  2.77  8.98 Net core.sequencer.path_take (82,45) -> (47,61)
+
+| Run | Seeds meeting every clock | Memory clock, worst seed | Core clock, worst seed |
+|---|---|---|---|
+| 10 (1cb437f) | 2 of 4 | 127.10 | 81.97 |
+| 11 (616e362) | 0 of 4 | 124.70 | 83.68 |
+| 12 (17d7deb) | 4 of 4 | 134.70 | 90.06 |
+
+Hold is not reported by nextpnr 0.11.1 and was not checked.
+
+## Run 13: sized answer only with ok, seeds 1 to 4
+
+Netlist of 6b55d18, which differs from run 12 in one gate: the claim
+answer's `sized` bit now also needs `ok`.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 90.00 | 89.43 | 94.54 | 95.02 | 104.11 |
+| mem_clk | 133.35 | 135.65 | 142.27 | 131.96 | 136.95 |
+| rx_sclk | 74.25 | 111.83 | 127.50 | 123.18 | 132.82 |
+| disp_clk | 74.25 | 106.09 | 105.93 | 114.61 | 109.28 |
+
+Seeds 2 and 4 meet every clock, seed 1 misses the core clock by 0.6% and
+seed 3 the memory clock by 1.0%, so one gate moved two seeds across their
+targets. The two failing paths are the ones that came closest in run 12:
+
+    Info:    routing  1.75  4.00 Net core.count_frame_in (95,26) -> (77,40)
+    Info:    routing  0.78  7.21 Net core.sequencer.path_take (73,57) -> (73,45)
+    Info:    routing  3.05  11.18 Net core.path.refined.back_end.rows.mask_last_TRELLIS_FF_Q_CE_PFUMX_C0_Z (77,45) -> (43,71)
+
+    Info:    routing  2.28  2.68 Net core.memories.mask_restart (106,26) -> (88,52)
+    Info:      setup  0.00  7.58 Source core.memories.mask.refined.row_TRELLIS_FF_Q_3.DI
+
+The core path starts at the frame sequencer's entry decode or its mask row
+count against `HEIGHT`, passes the mask write FIFO's full flag into the
+sequencer's ready, and ends on the clock enables of the mask row packer's
+output queue at the bottom of the die, so the sequencer's ready crosses
+about 30 tiles after ten levels of logic. The memory path starts at the
+mask writer's restart register, which the placer keeps beside the command
+sequencer because its input decodes the step, the event code and the claim
+flag, 2.3 ns from the writer it drives.
+
+Fixes: the packer ends in a skid register, so the sequencer's ready loads
+only that register and the queue and RAM read see the skid's registered
+ready; the restart is decoded from `P_ASKED` into a register and then
+copied into the restart register, which has a single input and can sit by
+its channel. The pulse keeps its clock, and the mask words gain one clock
+of latency.
