@@ -395,3 +395,43 @@ ready; the restart is decoded from `P_ASKED` into a register and then
 copied into the restart register, which has a single input and can sit by
 its channel. The pulse keeps its clock, and the mask words gain one clock
 of latency.
+
+## Run 14: registered packer ready and early restart decode, seeds 1 to 4
+
+Netlist of 0c443a9. This is the image of the claim size repair.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 90.00 | 98.91 | 91.89 | 95.96 | 99.33 |
+| mem_clk | 133.35 | 146.28 | 118.62 | 144.76 | 142.49 |
+| rx_sclk | 74.25 | 128.80 | 137.02 | 130.98 | 127.16 |
+| disp_clk | 74.25 | 109.06 | 109.25 | 109.10 | 105.36 |
+
+    Info: 	          TRELLIS_FF:   32839/  83640    39%
+    Info: 	        TRELLIS_COMB:   39211/  83640    46%
+    Info: 	              DP16KD:     151/    208    72%
+    Info: 	          MULT18X18D:      61/    156    39%
+
+Seeds 1, 3 and 4 meet every clock, and the crossing check passes on all
+three. The core clock is met on every seed, with 2.1% left on the worst
+(seed 2), and no restart register is on a worst memory path. Seed 2 misses
+the memory clock on the warp read FIFO's write side:
+
+    Info:   clk-to-q  0.40  0.40 Source core.memories.core_down_TRELLIS_FF_Q.Q
+    Info:    routing  3.54  6.76 Net core.memories.warp_push_valid (106,54) -> (37,64)
+    Info:      setup  0.20  8.43 Source core.memories.warp_read_fifo.storage.0.0.ADA3
+    Info: 1.14 ns logic, 7.29 ns routing
+
+The FIFO's block RAM was placed beside its core-side reader, 70 tiles from
+the mask channel, and the push decode reaches its write port unregistered.
+The same path was the worst of run 11 seed 3 and run 12 seed 4. A register
+stage on the push, with the row reader counting the word it holds when it
+checks for room, would end it. It was not made in this run.
+
+| Run | Seeds meeting every clock | Memory clock, worst seed | Core clock, worst seed |
+|---|---|---|---|
+| 12 (17d7deb) | 4 of 4 | 134.70 | 90.06 |
+| 13 (6b55d18) | 2 of 4 | 131.96 | 89.43 |
+| 14 (0c443a9) | 3 of 4 | 118.62 | 91.89 |
+
+Hold is not reported by nextpnr 0.11.1 and was not checked.

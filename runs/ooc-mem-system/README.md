@@ -198,3 +198,28 @@ its registered head, now of the mask write FIFO:
 The memory system misses its unit target by at most 0.6% on two seeds, on
 the same block-RAM path as before; the block RAM output register is still
 untried. In the full image (runs/image, run 10) this path is not the worst.
+
+## Claim size, pin reset copies and early restart decode (0c443a9)
+
+The same commands on the RTL of 0c443a9, seeds 1 to 3 side by side on a
+machine also running the full image. An earlier run of these commands on
+6b55d18 (before the early restart decode) gave 176.99, 174.03 and 176.90 MHz.
+
+| Seed | mem_clk (MHz) | core_clk (MHz) | disp_clk (MHz) | Result at 177 / 120 / 100 |
+|---|---|---|---|---|
+| 1 | 180.25 | 179.37 | 181.16 | pass, pass, pass |
+| 2 | 173.46 | 177.87 | 180.18 | fail, pass, pass |
+| 3 | 179.86 | 181.65 | 181.52 | pass, pass, pass |
+
+Seeds 1 and 3 are limited by the luma write FIFO's block RAM into its
+registered head (5.55 ns, 4.26 ns of it clock-to-out), as before. Seed 2
+misses by 2% on a path from the registered display reset flag into the
+display FIFO's write control, most of it routing:
+
+    Info:   clk-to-q  0.40  0.40 Source disp_down_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  5.76 Source display_fifo.wr_valid_LUT4_Z_B_TRELLIS_FF_Q_CE_LUT4_Z_D_TRELLIS_FF_CE_Q_TRELLIS_FF_Q_1.CE
+    Info: 1.29 ns logic, 4.47 ns routing
+
+The unit now takes 3,394 LUT cells (seed 1). In run 14 of the full image
+the worst memory path of seed 4 is of the same kind (`disp_down` into the
+display FIFO's full flag, 7.02 ns), which meets the memory clock there.
