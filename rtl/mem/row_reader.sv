@@ -1,7 +1,8 @@
 // Whole-row read client: one pending row, room check and zero fill.
 module row_reader #(
-    parameter int          DEPTH_LOG2 = 9,
-    parameter logic [1:0]  CLIENT     = 2'd0
+    parameter int          DEPTH_LOG2    = 9,
+    parameter logic [1:0]  CLIENT        = 2'd0,
+    parameter bit          PUSH_REGISTER = 1'b0  // FIFO write port far away
 ) (
     input  logic               clk,
     input  logic               reset,
@@ -44,7 +45,9 @@ module row_reader #(
     logic [DEPTH_LOG2:0] room_limit;        // highest level that leaves room for a row
     logic [DEPTH_LOG2:0] level;             // FIFO level, one clock late
     logic                room;              // from level, one more clock late
-    logic [1:0]          pushed;            // pushes in the last two clocks
+    logic [2:0]          pushed;            // pushes in the last three clocks
+    logic                push_now;
+    logic [32:0]         push_now_data;
     logic                settled;
     logic                fill_start;
     logic [11:0]         page;
@@ -94,8 +97,8 @@ module row_reader #(
     // ROOM DECISIONS
     // The level reaches room through two registers, so a decision is only
     // taken once no word has entered the FIFO for two clocks, and not in the
-    // two clocks after the length changed. A late decision only delays a
-    // burst.
+    // two clocks after the length changed. A push register adds a third
+    // clock. A late decision only delays a burst.
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
             room_limit <= '0;
@@ -106,10 +109,11 @@ module row_reader #(
             room_limit <= (DEPTH_LOG2+1)'(DEPTH) - (DEPTH_LOG2+1)'(row_words);
             level      <= fifo_level;
             room       <= fifo_ready && level <= room_limit;
-            pushed     <= {pushed[0], push_valid};
+            pushed     <= {pushed[1:0], push_now};
         end
 
-    assign settled = pending && room && pushed == 2'b00 && resized == 2'b00
+    assign settled = pending && room && pushed[1:0] == 2'b00 && !(PUSH_REGISTER && pushed[2])
+                  && resized == 2'b00
                   && !in_flight && !filling && !discard;
     assign fill_start = settled && !buffer_valid && !sdram_request && !grant;
 
@@ -172,7 +176,25 @@ module row_reader #(
 
     // The data does not wait for the discard and drop decisions, which only
     // gate the push.
-    assign push_valid = !discard && (filling || (mine && !drop));
-    assign push_data  = filling ? {fill_left == 10'd1, 32'd0} : {read_last, read_data};
+    assign push_now      = !discard && (filling || (mine && !drop));
+    assign push_now_data = filling ? {fill_left == 10'd1, 32'd0} : {read_last, read_data};
+
+    // PUSH
+    // A word that leaves through the push register in the clock of a discard
+    // was taken before it, as it would have entered the FIFO without the
+    // register.
+    if (PUSH_REGISTER) begin : push_stage
+        always_ff @(posedge clk or posedge reset)
+            if (reset)
+                push_valid <= 1'b0;
+            else
+                push_valid <= push_now;
+
+        always_ff @(posedge clk)
+            push_data <= push_now_data;
+    end else begin : push_direct
+        assign push_valid = push_now;
+        assign push_data  = push_now_data;
+    end
 
 endmodule
