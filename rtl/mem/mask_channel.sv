@@ -182,7 +182,7 @@ module mask_channel #(
         .idle(write_idle), .frame_whole(write_frame_whole)
     );
 
-    row_reader #(.DEPTH_LOG2(9), .CLIENT(2'd2), .PUSH_REGISTER(1'b1)) warp (
+    row_reader #(.DEPTH_LOG2(9), .CLIENT(2'd2)) warp (
         .clk, .reset,
         .discard(warp_discard),
         .request_valid(warp_request_valid), .request_ready(warp_request_ready),

@@ -1,8 +1,7 @@
 // Whole-row read client: one pending row, room check and zero fill.
 module row_reader #(
-    parameter int          DEPTH_LOG2    = 9,
-    parameter logic [1:0]  CLIENT        = 2'd0,
-    parameter bit          PUSH_REGISTER = 1'b0  // FIFO write port far away
+    parameter int          DEPTH_LOG2 = 9,
+    parameter logic [1:0]  CLIENT     = 2'd0
 ) (
     input  logic               clk,
     input  logic               reset,
@@ -97,7 +96,7 @@ module row_reader #(
     // ROOM DECISIONS
     // The level reaches room through two registers, so a decision is only
     // taken once no word has entered the FIFO for two clocks, and not in the
-    // two clocks after the length changed. A push register adds a third
+    // two clocks after the length changed. The push register adds a third
     // clock. A late decision only delays a burst.
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
@@ -112,8 +111,7 @@ module row_reader #(
             pushed     <= {pushed[1:0], push_now};
         end
 
-    assign settled = pending && room && pushed[1:0] == 2'b00 && !(PUSH_REGISTER && pushed[2])
-                  && resized == 2'b00
+    assign settled = pending && room && pushed == 3'b000 && resized == 2'b00
                   && !in_flight && !filling && !discard;
     assign fill_start = settled && !buffer_valid && !sdram_request && !grant;
 
@@ -180,21 +178,18 @@ module row_reader #(
     assign push_now_data = filling ? {fill_left == 10'd1, 32'd0} : {read_last, read_data};
 
     // PUSH
-    // A word that leaves through the push register in the clock of a discard
-    // was taken before it, as it would have entered the FIFO without the
-    // register.
-    if (PUSH_REGISTER) begin : push_stage
-        always_ff @(posedge clk or posedge reset)
-            if (reset)
-                push_valid <= 1'b0;
-            else
-                push_valid <= push_now;
+    // The FIFO's block RAM sits by its reader in the other clock domain,
+    // often across the die, so the push leaves through a register. A word
+    // that leaves it in the clock of a discard was taken before the discard,
+    // and a FIFO flush that follows a discard resets the write side a clock
+    // later, after that word.
+    always_ff @(posedge clk or posedge reset)
+        if (reset)
+            push_valid <= 1'b0;
+        else
+            push_valid <= push_now;
 
-        always_ff @(posedge clk)
-            push_data <= push_now_data;
-    end else begin : push_direct
-        assign push_valid = push_now;
-        assign push_data  = push_now_data;
-    end
+    always_ff @(posedge clk)
+        push_data <= push_now_data;
 
 endmodule
