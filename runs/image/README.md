@@ -435,3 +435,27 @@ checks for room, would end it. It was not made in this run.
 | 14 (0c443a9) | 3 of 4 | 118.62 | 91.89 |
 
 Hold is not reported by nextpnr 0.11.1 and was not checked.
+
+## Run 15: warp reader push register, seeds 1 to 4
+
+Netlist of 9210f1a, run 14 with a register on the warp reader's push.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 90.00 | 106.20 | 100.17 | 102.66 | 97.45 |
+| mem_clk | 133.35 | 124.94 | 138.48 | 149.50 | 136.76 |
+| rx_sclk | 74.25 | 122.93 | 121.71 | 125.53 | 125.05 |
+| disp_clk | 74.25 | 106.19 | 110.63 | 113.30 | 107.28 |
+
+Seed 2 now meets the memory clock (118.62 to 138.48 MHz), but seed 1 misses
+it on the display reader's push into the display FIFO, whose block RAM the
+placer put by the display logic:
+
+    Info:    routing  2.02  3.58 Net core.memories.display_fifo.wr_valid_LUT4_Z_B[3] (106,35) -> (98,57)
+    Info:    routing  2.37  6.13 Net core.memories.display_push_valid (98,57) -> (56,65)
+    Info: 1.12 ns logic, 6.89 ns routing
+
+This is the path of the warp reader again, on another reader, and it was
+also the worst memory path of run 14 seeds 3 and 4 (7.02 ns). Fix: every
+row reader registers its push, and waits for three quiet clocks before a
+room decision.
