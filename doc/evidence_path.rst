@@ -160,10 +160,13 @@ word is freed as soon as it is read.
 * The rows of a pair are sent once its last odd word is written, row ``y``
   first, then row ``y + 1``, with ``path_mask_last`` on word ``C - 1``. The
   first word is read from the RAM 3 clocks after the last pixel of the pair
-  reaches ``mask_pack`` and is offered 2 clocks later, which is 11 clocks
+  reaches ``mask_pack`` and is offered 3 clocks later, which is 12 clocks
   after that pixel leaves ``ssd_path``.
-* The output is a two-entry queue of registers, so the RAM can be read every
-  clock while ``path_mask_ready`` stays high.
+* The RAM output goes through a two-entry queue of registers, so the RAM can
+  be read every clock while ready stays high, and then through a skid
+  register. ``path_mask_ready`` loads only the skid register, and the queue
+  sees the skid's registered ready, because the frame sequencer decodes its
+  ready late and far from ``mask_pack``.
 
 Depth
 ~~~~~

@@ -133,12 +133,12 @@ of ``ssd_path``:
      - ``14W + 104``
      - 26,984
    * - last mask word on ``path_mask_data``, ready always high
-     - ``14W + 2C + 107``
-     - 27,467
+     - ``14W + 2C + 108``
+     - 27,468
 
 For ``H`` below 20 every pair waits for the last row, and ``10W`` becomes
 ``HW / 2``. At 1080p60 (line time 1333.3 clocks, 14.81 us) the last mask word
-leaves 27,467 clocks, 305 us or 20.6 line times, after the last input line.
+leaves 27,468 clocks, 305 us or 20.6 line times, after the last input line.
 The mask write burst adds under one line, so the mask is complete in memory
 about 21.6 line times after the last line, against the working deadline of 45
 lines and the limit of 64 (Occlusion mask refiner specification, Recovery).
@@ -151,7 +151,7 @@ Every unit takes its frame registers at ``frame_start`` and drops whatever is
 still in flight, so the next ``frame_start`` must come after the last mask
 word of the frame before has left ``mask_pack``. ``busy`` is high from the
 clock after the registered ``frame_start`` until the last column of pair
-``H - 2`` has entered ``mask_pack``, and ``mask_pack`` then needs ``2C + 3``
+``H - 2`` has entered ``mask_pack``, and ``mask_pack`` then needs ``2C + 4``
 clocks with ready high.
 
 With ``B`` blanking lines of ``L`` clocks and ``S`` clocks from the first to the
@@ -401,7 +401,7 @@ the small run 5 to 60 clocks and 60%.
    * - ``luma_early`` (RTL)
      - delay line of 4 stages instead of 5
 
-The last run gave ``90 passed, 0 failed``: the case script, three lints, 37
+The last run, on the RTL of 0c443a9, gave ``90 passed, 0 failed``: the case script, three lints, 37
 checks of the full-width run, 19 of the small run, 9 input faults and 2
 planted faults caught, and 19 checks of the small run in Icarus. Every mask
 word matched the model. The whole script takes about 4 minutes on two cores.
@@ -415,16 +415,16 @@ word matched the model. The whole script takes about 4 minutes on two cores.
      - Margin to the next ``frame_start``
    * - full width, ready always high (3, 7)
      - 26,984
-     - 27,467
-     - 4,720 (``B`` = 24), 11,385 (``B`` = 40)
+     - 27,468
+     - 4,719 (``B`` = 24), 11,384 (``B`` = 40)
    * - full width, random ready (0 to 2, 4 to 6, 8)
      - 26,984
-     - 27,604 to 28,056
-     - 4,131 smallest
+     - 27,604 to 28,057
+     - 4,130 smallest
    * - 64 x 16
      - 872
-     - 891 to 898
-     - 2,071 smallest
+     - 892 to 899
+     - 2,070 smallest
 
 The full-width figures match the Latency table, and with ``B`` = 24 at the
 1080p60 line time they also give the second row of the margin table (the

@@ -560,10 +560,12 @@ before), 400 reads of the divergence port, and ``pair_overrun``.
 Results
 -------
 
-The suite runs in CI with four tests at a time. On the tree of 1cb437f all
-24 tests pass. The nine tests from ``crc_symbol_error`` to
-``relock_resize`` in the table above were also run with the RTL of the
-commit before it (c945960) and every one of them failed there: stored luma
+The suite runs in CI with four tests at a time. On the tree of 20d08ee all
+25 tests pass. ``relock_claim_race`` fails with the RTL of 56573e5, where
+six of its nine placed display frames sent the 256 x 16 mask as a 64 x 40
+frame with ``REFINED`` 1. The nine tests from ``crc_symbol_error`` to
+``relock_resize`` in the table above were run with the RTL of c945960 and
+every one of them failed there: stored luma
 rows shifted after a line of the wrong length, a CRC symbol error, a long
 memory reset, a write FIFO overflow and rows queued at ready; ``BAD_LINES``
 0 after lines of the wrong length; ``MASKS_WRITTEN`` counting a mask whose

@@ -398,7 +398,7 @@ of latency.
 
 ## Run 14: registered packer ready and early restart decode, seeds 1 to 4
 
-Netlist of 0c443a9. This is the image of the claim size repair.
+Netlist of 0c443a9, with the claim size repair and the fixes of run 13.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
@@ -459,3 +459,42 @@ This is the path of the warp reader again, on another reader, and it was
 also the worst memory path of run 14 seeds 3 and 4 (7.02 ns). Fix: every
 row reader registers its push, and waits for three quiet clocks before a
 room decision.
+
+## Run 16: push register on every row reader, seeds 1 to 4
+
+Netlist of 20d08ee. This is the image of the claim size repair.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 90.00 | 96.29 | 97.61 | 93.21 | 96.77 |
+| mem_clk | 133.35 | 153.00 | 153.87 | 141.54 | 139.18 |
+| rx_sclk | 74.25 | 129.33 | 124.66 | 130.74 | 130.77 |
+| disp_clk | 74.25 | 126.06 | 116.40 | 111.04 | 113.40 |
+
+    Info: 	          TRELLIS_FF:   32940/  83640    39%
+    Info: 	        TRELLIS_COMB:   39176/  83640    46%
+    Info: 	              DP16KD:     151/    208    72%
+    Info: 	          MULT18X18D:      61/    156    39%
+
+Every seed meets every clock, and the crossing check passes on all four.
+The memory clock keeps 4.4% on its worst seed (4), on a read-pointer
+synchronizer of the display FIFO into its pointer compare, and no reader's
+push is on a worst path. The core clock keeps 3.6% on seed 3, from the
+back end's frame start register into the warp fill flags, and on seed 4
+from the core reset into the previous-row fill flags, both about 80%
+routing:
+
+    Info:   clk-to-q  0.40  0.40 Source core.path.refined.back_end.start_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  10.73 Source core.path.refined.back_end.warp.fill.stale_TRELLIS_FF_Q_10.DI
+    Info: 2.02 ns logic, 8.71 ns routing
+
+| Run | Seeds meeting every clock | Memory clock, worst seed | Core clock, worst seed |
+|---|---|---|---|
+| 10 (1cb437f) | 2 of 4 | 127.10 | 81.97 |
+| 12 (17d7deb) | 4 of 4 | 134.70 | 90.06 |
+| 13 (6b55d18) | 2 of 4 | 131.96 | 89.43 |
+| 14 (0c443a9) | 3 of 4 | 118.62 | 91.89 |
+| 15 (9210f1a) | 3 of 4 | 124.94 | 97.45 |
+| 16 (20d08ee) | 4 of 4 | 139.18 | 93.21 |
+
+Hold is not reported by nextpnr 0.11.1 and was not checked.

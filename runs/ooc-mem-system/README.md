@@ -223,3 +223,25 @@ display FIFO's write control, most of it routing:
 The unit now takes 3,394 LUT cells (seed 1). In run 14 of the full image
 the worst memory path of seed 4 is of the same kind (`disp_down` into the
 display FIFO's full flag, 7.02 ns), which meets the memory clock there.
+
+## Push register on every row reader (20d08ee)
+
+The same commands on the RTL of 20d08ee, seeds 1 to 3 side by side.
+
+| Seed | mem_clk (MHz) | core_clk (MHz) | disp_clk (MHz) | Result at 177 / 120 / 100 |
+|---|---|---|---|---|
+| 1 | 171.26 | 177.62 | 184.67 | fail, pass, pass |
+| 2 | 173.04 | 181.06 | 180.57 | fail, pass, pass |
+| 3 | 174.13 | 183.05 | 183.45 | fail, pass, pass |
+
+Every seed is now limited by a write FIFO's block RAM into its registered
+head, 4.26 ns clock-to-out and 1.2 to 1.3 ns of routing, and misses the unit
+target by 1.6 to 3.3%:
+
+    Info:   clk-to-q  4.26  4.26 Source luma_write_fifo.storage.0.0.DOB9
+    Info:    routing  1.28  5.54 Net luma_write_fifo.ram_data[9] (53,46) -> (58,50)
+    Info: 4.44 ns logic, 1.40 ns routing
+
+The display FIFO path of 0c443a9 seed 2 is gone. The unit takes 3,236 LUT
+cells (seed 1). The block RAM path is not the worst memory path on any seed
+of run 16 of the full image, where it has the clock's whole 7.5 ns.
