@@ -64,35 +64,37 @@ are those of this repository; `runs/` holds the records.
 | `vote` out of context | 194.7, 149.7 MHz (seeds 1, 2) | 120 MHz | met | runs/ooc-vote, RTL of ac54294 |
 | `mask_warp` out of context | 145.9, 144.8 MHz | 120 MHz | met | runs/ooc-mask-warp, RTL of 911ee54 |
 | `evidence_path`, `refine_path` out of context | 157.9, 146.1 MHz (seed 1) | 120 MHz | met | doc/evidence_path.rst (3f41c8d), doc/refine_path.rst (6386a7e) |
-| `mem_system` out of context, memory clock | 176.37, 177.59, 176.03 MHz (seeds 1 to 3) | 177 MHz | met on seed 2 only (known issue 15) | runs/ooc-mem-system, RTL of 1cb437f |
+| `mem_system` out of context, memory clock | 171.26, 173.04, 174.13 MHz (seeds 1 to 3) | 177 MHz | missed by 1.6 to 3.3% (known issue 3) | runs/ooc-mem-system, RTL of 20d08ee |
 | `frame_ctrl` out of context | 164.47, 162.50 MHz (seeds 1, 2) | 120 MHz | met | runs/ooc-frame-ctrl, RTL of 1cb437f |
-| Full image, memory clock | 138.12, 137.29, 127.10, 131.18 MHz (seeds 1 to 4) | 133.35 MHz | met on seeds 1 and 2 (known issue 16) | runs/image, run 10 (1cb437f) |
-| Full image, core clock | 98.47, 93.95, 95.34, 81.97 MHz (seeds 1 to 4) | 90 MHz | met on seeds 1 to 3 | runs/image, run 10 (1cb437f) |
-| Full image, receive and display clocks | at least 127.06 and 114.26 MHz on seeds 1 to 4 | 74.25 MHz | met | runs/image, run 10 (1cb437f) |
-| Full image, crossing check | pass on seeds 1 and 2; not run on seeds 3 and 4, which miss timing and write no report | | met on the passing seeds | `scripts/check_crossings.py` on run 10 (1cb437f) |
+| Full image, memory clock | 153.00, 153.87, 141.54, 139.18 MHz (seeds 1 to 4) | 133.35 MHz | met | runs/image, run 16 (20d08ee) |
+| Full image, core clock | 96.29, 97.61, 93.21, 96.77 MHz (seeds 1 to 4) | 90 MHz | met | runs/image, run 16 (20d08ee) |
+| Full image, receive and display clocks | at least 124.66 and 111.04 MHz on seeds 1 to 4 | 74.25 MHz | met | runs/image, run 16 (20d08ee) |
+| Full image, crossing check | pass on seeds 1 to 4 | | met | `scripts/check_crossings.py` on run 16 (20d08ee) |
 | Full image, hold | not reported by nextpnr 0.11.1 | every clock | unchecked | |
-| Full image utilization | 39,229 LUT cells, 32,690 flip-flops, 151 of 208 DP16KD, 61 of 156 MULT18X18D, 4 PLLs | about 53,000 LUTs, 164 EBR (estimates) | | runs/image, run 10 (1cb437f) |
-| Mask completion after the last line, full length | 20.61 to 20.62 line times on every frame (`MASK_LATENCY` reads 21) | 45 working, 64 limit | met | runs/full-frame, `make full-frame` on 206e58e (and 2f947d0) |
-| Core clocks per row pair, full length | 1950 (1920 plus 30 of fill), mean and maximum over 1620 pairs | 1920 plus fill | met | runs/full-frame, 206e58e |
-| Full-length masks against the model | 0 differing pixels in 3 masks in memory and 2 on the output link | bit-exact | met | runs/full-frame, 206e58e |
+| Full image utilization | 39,176 LUT cells, 32,940 flip-flops, 151 of 208 DP16KD, 61 of 156 MULT18X18D, 4 PLLs | about 53,000 LUTs, 164 EBR (estimates) | | runs/image, run 16 (20d08ee) |
+| Mask completion after the last line, full length | 20.62 line times on every frame (`MASK_LATENCY_MAX` reads 21) | 45 working, 64 limit | met | runs/full-frame, `make full-frame` on d33c2f8 (RTL of 20d08ee) |
+| Core clocks per row pair, full length | 1950 (1920 plus 30 of fill), mean and maximum over 1620 pairs | 1920 plus fill | met | runs/full-frame, d33c2f8 |
+| Full-length masks against the model | 0 differing pixels in 3 masks in memory and 2 on the output link | bit-exact | met | runs/full-frame, d33c2f8 |
 | Masks after a loss and relock against the model | 27 masks after 9 relocks, 0 differing pixels in memory and on the output link | bit-exact | met | top-level loss tests in the CI run of f196fad |
 | Full path latency, computed | 20.6 line times at 1080p60 | 45 | met, and measured as above | doc/refine_path.rst (6386a7e) |
 | Murphi models of the buffer hand-off | 9 runs, each with its expected result, longest 249 s on a busy machine | under 5 min | met | doc/buffers.rst, `make model` on the model of f20edf3 (outside CI) |
-| Top-level tests | 24 of 24 pass; the 9 added with 1cb437f each fail on c945960 | | met | `tests/top/run.sh` on 1cb437f |
+| Top-level tests | 25 of 25 pass; `relock_claim_race` fails on 56573e5 | | met | CI run of b769aff (RTL of 20d08ee) |
+| Unit suites | 15 of 15 pass, with the claim size cases of the display (39 checks) and memory (17 runs) suites | | met | CI run of b769aff (RTL of 20d08ee) |
 | SDRAM I/O budget at 123.75 degrees | luma least +0.08 ns; mask lanes 0 to 2 -0.42 ns write setup, -0.38 ns read setup | every margin positive | missed (known issue 6) | doc/sdram.rst (I/O timing), assumed figures |
+| Display frames around a `RELOCK` to a new size | 0 of 9 placed claims send a mask of the old size (6 of 9 sent it with `REFINED` 1 on 56573e5) | never | met | `relock_claim_race` on 20d08ee |
 
 ### CI
 
-`make ci` on a clean clone of 4e692a1 (RTL of 1cb437f) with an empty HOME
-(the run that CI performs) exited 0 and printed `46 passed, 0 failed`: lint,
-the Python tests, all 15 unit suites, all 24 top-level tests, image
-synthesis with the local-reset check, place and route of seed 1 (every clock
-met, memory clock 138.12 MHz, core clock 98.47 MHz), packing, the routed
-crossing check, and the planted faults. It took 43 minutes, on a machine that
-was also running four place-and-route seeds and three out-of-context runs.
-The run on e5ce000, with 37 checks on an idle machine, took 16.4 minutes.
+`make ci` on a clean clone of b769aff (RTL of 20d08ee) with an empty HOME
+(the run that CI performs) exited 0 and printed `47 passed, 0 failed`:
+lint, the Python tests (with the pin check), all 15 unit suites, all 25
+top-level tests, image synthesis with the local-reset check, place and
+route of seed 1 (every clock met, memory clock 153.00 MHz, core clock
+96.29 MHz), packing, the routed crossing check, and the planted faults. It
+took 21 minutes, on a machine that was also running the full-length run and
+three out-of-context runs.
 
-| Top-level test | Result on e5ce000 (all 24 passed again on 4e692a1) |
+| Top-level test | Result on b769aff |
 |---|---|
 | monitor_faults, word_model, spi_protocol (bench self-tests) | pass |
 | serial_skew | pass |
@@ -104,6 +106,10 @@ The run on e5ce000, with 37 checks on an idle machine, took 16.4 minutes.
 | spi_mid_frame | pass |
 | display_sweep | pass |
 | steady_state | pass |
+| relock_resize | pass |
+| crc_symbol_error, long_line, short_line, wrong_length_burst | pass |
+| memory_reset_long, write_fifo_overflow, rows_queued_at_ready, loss_cuts_last_burst | pass |
+| relock_claim_race | pass |
 
 Every test with a loss compares the masks of the three frames after relock
 with the model, in the mask SDRAM and on the output link.
@@ -111,28 +117,30 @@ with the model, in the mask SDRAM and on the output link.
 ## Known issues
 
 Each item gives its reason. `tests/known_failures.txt` holds the failing
-checks that CI tolerates, and every line there is also here. It lists none
-at e5ce000.
+checks that CI tolerates, and every line there is also here. It lists none.
 
-1. **Timing margin of the full image.** Every clock is met on seeds 1 to 3
-   of run 9 (runs/image), but the memory clock has 1.4% to spare on seed 2
-   and the core clock 11% on seed 1. Between netlists that differ only in
-   small changes the worst seed has moved by up to 20 MHz (runs 5 to 9), so
-   a later change can put a seed under a target. CI routes seed 1 only, and
-   then fails. The paths left are placement spread, with five sixths of each
-   in routing.
+1. **Timing margin of the full image.** Run 16 (20d08ee) meets every
+   clock on all four seeds, with 4.4% left on the memory clock and 3.6% on
+   the core clock on the worst seeds (runs/image). The paths left are
+   placement spread, about 80% of each in routing. Between runs 12 and 13 a
+   single gate moved two seeds across their targets, so a later change can
+   put seed 1, the only seed that CI routes (96.29 and 153.00 MHz in run
+   16), under a target, and CI then fails.
 2. **Hold timing is unchecked.** nextpnr 0.11.1 reports no hold analysis for
    the ECP5, so no run here shows hold met.
-3. **Memory system out of context** reaches 175.28 MHz on seed 2 of three
-   against the unit target of 177 MHz (runs/ooc-mem-system, 5940209). The
-   path is a write FIFO's block RAM into its output queue, 4.26 ns of it the
-   block RAM's clock-to-out. The block RAM output register has not been
-   tried. The full image meets the memory clock on every seed.
+3. **Memory system out of context.** At 20d08ee `mem_system` alone reaches
+   171.26, 173.04 and 174.13 MHz against 177 MHz (a third over 133.33) on
+   seeds 1 to 3 (runs/ooc-mem-system). On every seed the worst path is a
+   write FIFO's block RAM read port without its output register (4.26 ns
+   clock to output) into the FIFO's registered head, 1.2 to 1.3 ns away. The
+   block RAM output register would change every FIFO's latency and has not
+   been tried. In the full image this path is not the worst on any seed of
+   run 16.
 4. **Full-length run coverage.** `make full-frame` runs a clean link at one
    display phase on one seed, compares the last mask in memory only, and
    times only the first stage of the pixel path per row pair.
-5. **Release items not done:** seed 4 of the full image, line coverage, the
-   gate-level smoke test. The Icarus four-state run
+5. **Release items not done:** line coverage and the gate-level smoke test.
+   The Icarus four-state run
    (`tests/top/run_icarus_x.sh`) passed once outside CI, on an earlier
    version of the core, and is not in CI.
 6. **Mask SDRAM I/O budget not met, and assumed figures.** With the assumed
@@ -187,27 +195,10 @@ at e5ce000.
     beside the same values that its `row_writer` latches at the same restart,
     and could take them from the writer; and `frame_ctrl` emits a luma word
     from two branches (packing and short-row padding) with the same five
-    updates. Both were left because the change would move a placement that
-    meets every clock on only two of four seeds (item 16), and would need a
-    new place and route.
-15. **Memory system out of context.** At 1cb437f `mem_system` alone reaches
-    176.37, 177.59 and 176.03 MHz against 177 MHz (a third over 133.33) on
-    seeds 1 to 3, about 32% over its clock. The worst path on every seed is
-    an EBR read port without its output register, clock to output 4.26 ns,
-    into one LUT and the registered head of a FIFO, the shortest path such a
-    port allows. Using the EBR output register would change every FIFO's
-    latency and was not done in this repair.
-16. **Full image on two of four seeds.** Run 10 (1cb437f) meets every
-    clock on seeds 1 and 2 only. Seeds 3 and 4 miss the memory clock (127.10
-    and 131.18 MHz) on a memory reset copy routed across the die to the LSR
-    of a mask SDRAM I/O register, and seed 4 misses the core clock (81.97
-    MHz) from the `HEIGHT` register into the pixel path's row-fill flags.
-17. **Display size race.** A display frame can show wrong pixels with
-    `REFINED` 1 if the display registers are set to a new size before a
-    `RELOCK` and the display's claim is answered before the loss. The claim
-    answer does not carry the claimed buffer's size for the display to
-    compare.
-18. **Frame number wrap under cut frames.** The reader opens only the newest
+    updates. Both were left because any netlist change needs a new place and
+    route, and one gate moved two seeds across their targets between runs 12
+    and 13 (item 1).
+15. **Frame number wrap under cut frames.** The reader opens only the newest
     complete buffer by its 8-bit frame number. A run of 255 frames in a row
     not stored whole, with no loss, would let it open a 256-frame-old buffer.
     The design bounds such runs to one (a second damaged frame in a row is a

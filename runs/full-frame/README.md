@@ -74,3 +74,27 @@ memory and masks 2 and 3 on the output link.
     FIGURE completion frame=3 lines=20.62 valid=1
     FIGURE pairs frame=all count=1620 clocks_mean=1950.0 clocks_max=1950
     PASS full_frame
+
+## Run on d33c2f8
+
+`make full-frame` on d33c2f8 (RTL of 20d08ee: claim size check, SDRAM pin
+reset copies, skid register at the mask row output, push registers on the
+row readers), on a machine also running CI and three out-of-context runs.
+It passed in 580 s, 384 s of it simulation.
+
+| Figure | A (1) | B (2) | C (3) | D (4) |
+|---|---|---|---|---|
+| core clocks per pair, mean and maximum | 1950, 1950 | 1950, 1950 | 1950, 1950 | not timed |
+| mask complete after the frame's last line | 20.62 lines | 20.62 lines | 20.62 lines | 20.62 lines |
+| pixels that differ from the model in memory | 0 (all-clear) | 0 | 0 | 0 |
+| pixels that differ on the output link | not refined | 0 | 0 | not sent |
+
+`MASK_LATENCY` reads 20 and `MASK_LATENCY_MAX` 21 lines. Completion was
+20.61 lines on frames 1 to 3 of 2f947d0. Several changes since then add a
+clock here and there on the way to the mask SDRAM, and this run does not
+tell them apart.
+
+    49638775125000 FIGURE mask frame=2 valid=1 buffer=1 memory_mismatches=0
+    83369782482030 FIGURE completion frame=4 lines=20.62 valid=1
+    83369782482030 FIGURE output frame=3 display_frames=1 mismatches=0
+    PASS full-frame

@@ -282,7 +282,7 @@ worst seed gave (135.19), and the margin of the core clock on seed 2 is 4%.
 | 9 (206e58e) | 135.19 | 99.88 |
 | 10 (1cb437f) | 137.29 | 93.95 |
 
-`placement-full-seed1.png` now shows seed 1 of this netlist, from the
+`placement-full-seed1.png` showed seed 1 of this netlist until run 16, from the
 clean-clone CI route of 4e692a1 (same RTL, same figures as seed 1 above),
 drawn by `scripts/placement_png.py` from its `routed.json`. The error path
 (red) fills the middle, the vote (blue) the bottom, the warp (violet) the
@@ -498,3 +498,11 @@ routing:
 | 16 (20d08ee) | 4 of 4 | 139.18 | 93.21 |
 
 Hold is not reported by nextpnr 0.11.1 and was not checked.
+
+`placement-full-seed1.png` now shows seed 1 of this netlist, from the
+clean-clone CI route of b769aff (RTL of 20d08ee, the same figures as seed 1
+above), drawn by `scripts/placement_png.py` from its `routed.json`. The
+error path (red) fills the middle, the vote (blue) the lower half, the warp
+(violet) the bottom and the receiver (purple) the top left, and the memory
+system (green) sits along the top and at the right beside the SDRAM banks,
+with the display (pink) at the right edge.
