@@ -632,9 +632,9 @@ the design or the bench:
   every write. It now uses the memory unit bench's board model, which follows
   the FPGA's output enable.
 
-``tests/top/run_icarus_x.sh`` passed once outside CI, on an earlier version
-of the core (3,600 samples of 96 control outputs, none unknown). It was seen
-to fail on a stand-in core whose ``irq_n`` was X. It is not in CI.
+``tests/top/run_icarus_x.sh`` passed outside CI on the RTL of 20d08ee
+(3,600 samples of 96 control outputs, none unknown). It was seen to fail on
+a stand-in core whose ``irq_n`` was X. It is not in CI.
 
 ``tests/unit/ssd_path/run.sh`` passes all five cases: 61,440 outputs of two
 pixels per case with no mismatch, and the planted case reported.

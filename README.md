@@ -140,9 +140,8 @@ checks that CI tolerates, and every line there is also here. It lists none.
    display phase on one seed, compares the last mask in memory only, and
    times only the first stage of the pixel path per row pair.
 5. **Release items not done:** line coverage and the gate-level smoke test.
-   The Icarus four-state run
-   (`tests/top/run_icarus_x.sh`) passed once outside CI, on an earlier
-   version of the core, and is not in CI.
+   The Icarus four-state run (`tests/top/run_icarus_x.sh`) passed outside CI
+   on the RTL of 20d08ee, and is not in CI.
 6. **Mask SDRAM I/O budget not met, and assumed figures.** With the assumed
    figures of doc/sdram.rst (I/O timing), the chosen 123.75 degrees and
    `MEM_READ_LATENCY` 5 give the luma memory positive margins everywhere
