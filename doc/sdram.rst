@@ -212,8 +212,10 @@ grant is a register, so arbitration never shares a clock with a FIFO level.
 The level and the decision made from it are each registered, which makes the
 decision two clocks late. A late decision only delays a burst, except just
 after the client has moved words itself. A writer therefore decides only when
-no word has left its stage in the last two clocks, and a reader only when no
-word has entered its FIFO in the last two clocks. Neither decides while it
+no word has left its stage in the last two clocks. A reader pushes into its
+FIFO through a register, because the FIFO's block RAM sits by its reader in
+the other domain, so it decides only when it has pushed no word in the last
+three clocks. Neither decides while it
 has a burst, a drain or a fill of its own in progress, nor in the two clocks
 after a writer restart. The request register lags a discard or a restart by
 one clock. A grant that arrives for a discarded row is dropped as before,
