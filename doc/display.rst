@@ -40,7 +40,7 @@ once per ``DISP_V_TOTAL`` lines, so a later write recovers it.
 
 The vertical blanking must last at least 370 display clocks. The claim answer
 takes up to 64 display clocks, and the fetch of row 0 behind a burst of
-another client up to 542 memory clocks at full width (SDRAM channels, Display
+another client up to 543 memory clocks at full width (SDRAM channels, Display
 FIFO depth), which is 302 display clocks. With less blanking, a frame may be
 sent all-clear or underflow at its first line.
 

@@ -433,14 +433,16 @@ case for the fetch is:
      - 3 + 5
    * - the row itself
      - 240
+   * - the reader's push register
+     - 1
    * - last word through the FIFO to the display side (6 display clocks:
        two synchronizer flops, the decoded pointer, the empty flag, the
        block RAM and the output register)
      - 11
    * - total
-     - 542 (4.1 us)
+     - 543 (4.1 us)
 
-The margin is 1914 memory clocks (14.4 us), so the display never underflows
+The margin is 1913 memory clocks (14.3 us), so the display never underflows
 while the mask channel runs its 39% load. The unit test measures the fill
 level at the start of every display line while the display clock runs 0.5%
 fast, so that the display phase moves across the other clients' bursts.
