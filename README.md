@@ -78,23 +78,23 @@ are those of this repository; `runs/` holds the records.
 | Masks after a loss and relock against the model | 27 masks after 9 relocks, 0 differing pixels in memory and on the output link | bit-exact | met | top-level loss tests in the CI run of f196fad |
 | Full path latency, computed | 20.6 line times at 1080p60 | 45 | met, and measured as above | doc/refine_path.rst (6386a7e) |
 | Murphi models of the buffer hand-off | 9 runs, each with its expected result, longest 249 s on a busy machine | under 5 min | met | doc/buffers.rst, `make model` on the model of f20edf3 (outside CI) |
-| Top-level tests | 25 of 25 pass; `relock_claim_race` fails on 56573e5 | | met | CI run of b769aff (RTL of 20d08ee) |
-| Unit suites | 15 of 15 pass, with the claim size cases of the display (39 checks) and memory (17 runs) suites | | met | CI run of b769aff (RTL of 20d08ee) |
+| Top-level tests | 25 of 25 pass; `relock_claim_race` fails on 56573e5 | | met | CI run of 05c108f (RTL of 20d08ee) |
+| Unit suites | 15 of 15 pass, with the claim size cases of the display (39 checks) and memory (17 runs) suites | | met | CI run of 05c108f (RTL of 20d08ee) |
 | SDRAM I/O budget at 123.75 degrees | luma least +0.08 ns; mask lanes 0 to 2 -0.42 ns write setup, -0.38 ns read setup | every margin positive | missed (known issue 6) | doc/sdram.rst (I/O timing), assumed figures |
 | Display frames around a `RELOCK` to a new size | 0 of 9 placed claims send a mask of the old size (6 of 9 sent it with `REFINED` 1 on 56573e5) | never | met | `relock_claim_race` on 20d08ee |
 
 ### CI
 
-`make ci` on a clean clone of b769aff (RTL of 20d08ee) with an empty HOME
+`make ci` on a clean clone of 05c108f (RTL of 20d08ee) with an empty HOME
 (the run that CI performs) exited 0 and printed `47 passed, 0 failed`:
 lint, the Python tests (with the pin check), all 15 unit suites, all 25
 top-level tests, image synthesis with the local-reset check, place and
 route of seed 1 (every clock met, memory clock 153.00 MHz, core clock
 96.29 MHz), packing, the routed crossing check, and the planted faults. It
-took 21 minutes, on a machine that was also running the full-length run and
-three out-of-context runs.
+took 21 minutes. The same run on b769aff (same RTL and tests) gave the same
+result.
 
-| Top-level test | Result on b769aff |
+| Top-level test | Result on 05c108f |
 |---|---|
 | monitor_faults, word_model, spi_protocol (bench self-tests) | pass |
 | serial_skew | pass |
