@@ -196,10 +196,9 @@ module mask_pack (
         end
 
     // OUTPUT SLICE
-    // The ready of the frame sequencer is decoded from its entry, row count
-    // and FIFO state, and it used to steer the RAM read and both queue
-    // entries across the die. A skid register takes it instead, so the queue
-    // sees only the slice's registered ready.
+    // The frame sequencer decodes its ready late, from its entry, row count
+    // and FIFO state, and far from here. Only this skid register takes it,
+    // so the RAM read and the queue see the slice's registered ready.
     logic        spare_valid;
     logic [32:0] spare;
 

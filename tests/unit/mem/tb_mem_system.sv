@@ -1012,6 +1012,15 @@ module tb_mem_system #(
     endtask
 
     // SEQUENCE
+    task automatic start_size(input int width, input int height);
+        frame_width = width;
+        frame_height = height;
+        display_width_setting = width;
+        display_height_setting = height;
+        display_width = width;
+        display_height = height;
+    endtask
+
     initial begin
         if ($value$plusargs("change=%s", change_kind)) begin
             grow = $test$plusargs("grow");
@@ -1020,21 +1029,10 @@ module tb_mem_system #(
             old_height = grow ? 40 : 16;
             new_width = grow ? 256 : 64;
             new_height = grow ? 16 : 40;
-            frame_width = old_width;
-            frame_height = old_height;
-            display_width_setting = frame_width;
-            display_height_setting = frame_height;
-            display_width = frame_width;
-            display_height = frame_height;
+            start_size(old_width, old_height);
         end
-        if ($test$plusargs("claim_sizes") || $test$plusargs("claim_without_buffer")) begin
-            frame_width = SIZE_A_WIDTH;
-            frame_height = SIZE_A_HEIGHT;
-            display_width_setting = frame_width;
-            display_height_setting = frame_height;
-            display_width = frame_width;
-            display_height = frame_height;
-        end
+        if ($test$plusargs("claim_sizes") || $test$plusargs("claim_without_buffer"))
+            start_size(SIZE_A_WIDTH, SIZE_A_HEIGHT);
         #100;
         @(posedge mem_clk) mem_reset <= 0;
         @(posedge core_clk) core_reset <= 0;
