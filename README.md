@@ -202,3 +202,8 @@ checks that CI tolerates, and every line there is also here. It lists none.
     not stored whole, with no loss, would let it open a 256-frame-old buffer.
     The design bounds such runs to one (a second damaged frame in a row is a
     loss), and the Murphi model checks the bound of one, not the wrap.
+16. **Row reader idle flag.** Since 20d08ee a row reader's `idle` output
+    does not count a word still in its push register. No reader's `idle` is
+    connected, so nothing acts on it. Adding the term changes the netlist
+    (62 more cells after synthesis), so it was left for the next place and
+    route.
